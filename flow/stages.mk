@@ -10,11 +10,11 @@ VIEW_CORNERS = slow typ fast
 .PHONY: cts global_route route eco finish views gds handoff
 
 cts: $(BUILD)/6_cts.odb
-$(BUILD)/6_cts.odb: $(BUILD)/5_place.odb $(call stamp,flow/scripts/cts.tcl) $(call stamp,flow/constraints/func.sdc)
+$(BUILD)/6_cts.odb: $(BUILD)/5_place.odb $(call stamp,flow/scripts/cts.tcl flow/scripts/parasitics.tcl) $(call stamp,flow/constraints/func.sdc)
 	flow/scripts/run_stage.sh cts
 
 global_route: $(BUILD)/7_grt.odb
-$(BUILD)/7_grt.odb: $(BUILD)/6_cts.odb $(call stamp,flow/scripts/global_route.tcl)
+$(BUILD)/7_grt.odb: $(BUILD)/6_cts.odb $(call stamp,flow/scripts/global_route.tcl flow/scripts/parasitics.tcl)
 	flow/scripts/run_stage.sh global_route
 
 route: $(BUILD)/8_route.odb
@@ -22,15 +22,15 @@ $(BUILD)/8_route.odb: $(BUILD)/7_grt.odb $(call stamp,flow/scripts/detail_route.
 	flow/scripts/run_stage.sh detail_route
 
 eco: $(BUILD)/9_eco.odb
-$(BUILD)/9_eco.odb: $(BUILD)/8_route.odb $(call stamp,flow/scripts/eco.tcl)
+$(BUILD)/9_eco.odb: $(BUILD)/8_route.odb $(call stamp,flow/scripts/eco.tcl flow/scripts/parasitics.tcl)
 	flow/scripts/run_stage.sh eco
 
-FINAL = $(addprefix $(BUILD)/,10_final.odb 10_final.def 10_final.v 10_final.sdc 10_final.spef loddon_ase.lef)
+FINAL = $(addprefix $(BUILD)/,10_final.odb 10_final.def 10_final.v 10_final.sdc 10_final.spef 10_final_slow.spef 10_final_fast.spef loddon_ase.lef)
 finish: $(FINAL)
 # make ECO=0 finishes the routed database as it is, without the ECO stage.
 ECO ?= 1
 FINISH_FROM = $(if $(filter 0,$(ECO)),8_route.odb,9_eco.odb)
-$(FINAL) &: $(BUILD)/$(FINISH_FROM) $(call stamp,flow/scripts/finish.tcl)
+$(FINAL) &: $(BUILD)/$(FINISH_FROM) $(call stamp,flow/scripts/finish.tcl flow/scripts/parasitics.tcl)
 	FINISH_FROM=$(FINISH_FROM) flow/scripts/run_stage.sh finish
 
 # One session for each corner's Liberty view

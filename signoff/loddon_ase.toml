@@ -1,10 +1,15 @@
 include = "signoff/loddon_ase.limits.toml"
 design = "design.json"
 
+# The build folder is a variable, so that a trial database can be judged with
+# -D build=FOLDER while the release build stays in build/flow.
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/1_2_yosys.v"
-odb = "build/flow/10_final.odb"
-gds = "build/flow/loddon_ase.gds"
+synth = "$build/1_2_yosys.v"
+odb = "$build/10_final.odb"
+gds = "$build/loddon_ase.gds"
 
 # MODES
 

@@ -1,5 +1,6 @@
 source $::env(PROJECT_DIR)/flow/scripts/common.tcl
 load_stage 5_place.odb
+source $project/flow/scripts/parasitics.tcl
 set block [ord::get_db_block]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
@@ -322,6 +323,49 @@ foreach net [[ord::get_db_block] getNets] {
   incr leaf_count
 }
 puts "CTS $leaf_count long leaf nets repeated"
+detailed_placement
+
+# FANOUT OF THE TREE'S OWN BUFFERS
+# The Liberty fanout limit of 8 holds for clock nets too, and the tree builder
+# can leave more on a small tree's root (16 on the clk_reg root of the final
+# run at commit 010702d). Such a net's loads are cut by x into groups of 8 at
+# most, and each group gets a buffer at its centre, so that every load of the
+# net gains the same stage.
+set split_count 0
+foreach net [[ord::get_db_block] getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || $driver eq ""} continue
+  set driver_name [[$driver getInst] getName]
+  if {![string match clkbuf_* $driver_name] && ![string match clk_leaf_repeater_* $driver_name]} continue
+  set iterms [lmap iterm [$net getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}}]
+  if {[llength $iterms] <= 8} continue
+  set iterms [lsort -command {apply {{a b} {
+    expr {[lindex [box_centre [[$a getInst] getBBox]] 0] < [lindex [box_centre [[$b getInst] getBBox]] 0] ? -1 : 1}
+  }}} $iterms]
+  set groups [expr {([llength $iterms] + 7) / 8}]
+  set size [expr {([llength $iterms] + $groups - 1) / $groups}]
+  for {set first 0} {$first < [llength $iterms]} {incr first $size} {
+    set group [lrange $iterms $first [expr {$first + $size - 1}]]
+    set loads [lmap iterm $group {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+    set name clk_fanout_split_$split_count
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name [get_nets -of_objects [lindex $loads 0]]] \
+      -load_pins $loads -buffer_name $name -net_name ${name}_net
+    set x 0.0
+    set y 0.0
+    foreach iterm $group {
+      lassign [box_centre [[$iterm getInst] getBBox]] load_x load_y
+      set x [expr {$x + $load_x / [llength $group]}]
+      set y [expr {$y + $load_y / [llength $group]}]
+    }
+    set inst [[[[lindex $group 0] getNet] getFirstOutput] getInst]
+    set master [$inst getMaster]
+    $inst setLocation [um [expr {$x - [to_um [$master getWidth]] / 2}]] [um [expr {$y - [to_um [$master getHeight]] / 2}]]
+    $inst setPlacementStatus PLACED
+    incr split_count
+  }
+  puts "CTS $driver_name drove [llength $iterms] clock loads, split into $groups groups"
+}
+puts "CTS $split_count fanout split buffers"
 detailed_placement
 
 # PROPAGATED CLOCKS

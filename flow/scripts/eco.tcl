@@ -1,6 +1,7 @@
 source $::env(PROJECT_DIR)/flow/scripts/common.tcl
 set ::clock_tree_built 1
 load_stage 8_route.odb
+source $project/flow/scripts/parasitics.tcl
 set block [ord::get_db_block]
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
@@ -18,10 +19,9 @@ proc slack_report {file} {
 }
 
 # EXTRACTED PARASITICS
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/9_eco_before.spef
-read_spef $build/9_eco_before.spef
+# As sign-off extracts them: the LEF's via resistance, max RC at the slow
+# corner and min RC at the fast one.
+extract_corners $build/9_eco_before
 slack_report $build/9_eco_before_slack.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/9_eco_before_electrical.rpt
 
@@ -34,8 +34,10 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
 }
 global_route -start_incremental
-repair_design -slew_margin 0 -cap_margin 0
-repair_timing -setup -setup_margin 0.0 -repair_tns 100
+# Margins of 10% on slew and capacitance and 0.05 ns on setup cover the
+# rerouted nets, which are judged on estimates until the next extraction.
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 5
 
 # Only new and resized cells move in legalization. The others are locked
@@ -92,8 +94,6 @@ check_antennas -report_file $build/9_eco_antennas.rpt
 save_stage 9_eco.odb
 
 # RESULT ON EXTRACTED PARASITICS
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/9_eco.spef
-read_spef $build/9_eco.spef
+extract_corners $build/9_eco
 slack_report $build/9_eco_slack.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/9_eco_electrical.rpt

@@ -17,7 +17,8 @@ if {[info exists ::env(VIEW_CORNER)]} {
   }
   read_db $build/10_final.odb
   read_sdc $::env(PROJECT_DIR)/flow/constraints/func.sdc
-  read_spef $build/10_final.spef
+  # Max RC for the slow view, min RC for the fast one, nominal for typical.
+  read_spef $build/[dict get {slow 10_final_slow.spef typ 10_final.spef fast 10_final_fast.spef} $corner]
 
   # The driving cells of the SDC would be counted into every arc of the
   # model, so the ports are driven ideally here. The model also carries the
@@ -32,6 +33,7 @@ source $::env(PROJECT_DIR)/flow/scripts/common.tcl
 set start 9_eco.odb
 if {[info exists ::env(FINISH_FROM)]} { set start $::env(FINISH_FROM) }
 load_stage $start
+source $project/flow/scripts/parasitics.tcl
 
 # NET NAMES
 # A net that shares its name with an instance stops the netlist readers of
@@ -56,10 +58,9 @@ write_verilog -remove_cells $physical_only $build/10_final.v
 write_sdc -no_timestamp $build/10_final.sdc
 
 # PARASITICS
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/10_final.spef
-read_spef $build/10_final.spef
+# Nominal in 10_final.spef, and scaled as sign-off scales them for the slow
+# (max RC) and fast (min RC) corners.
+extract_corners $build/10_final
 
 # ABSTRACT
 write_abstract_lef -bloat_occupied_layers $build/loddon_ase.lef

@@ -1,6 +1,7 @@
 source $::env(PROJECT_DIR)/flow/scripts/common.tcl
 set ::clock_tree_built 1
 load_stage 6_cts.odb
+source $project/flow/scripts/parasitics.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # LAYERS
@@ -19,8 +20,12 @@ pin_access
 global_route -congestion_iterations 100 -congestion_report_file $build/7_grt_congestion.rpt -verbose
 
 # ELECTRICAL AND HOLD REPAIR
-# Setup is left to the ECO stage, which sees extracted parasitics. Slew,
-# capacitance and hold are mended here on the global routes.
+# Setup is repaired at the clock tree stage, on placement parasitics with a
+# margin, and by the ECO stage on extracted ones. On the global routes of this
+# block repair takes about 8 s a net (187 nets took 26 minutes of
+# repair_design, inside or outside the router's incremental mode, and setup
+# repair had not finished its first pass after 30 more), so only what is left
+# of slew, capacitance and hold is mended here.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
