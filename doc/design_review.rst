@@ -68,14 +68,14 @@ The plan of Loddon-ASE was reviewed against the requirements by working concrete
      - high
      - Segment currents are multiplied by 1.25 and converted to mA before the comparison. Each tap's straps are sized for its own current.
      - scripts/em_supply.py on the routed design, and a run that fails on a planted segment
-     - script passes on placement parasitics (worst 82% of target) and fails on a planted segment; routed run open
+     - passes on the routed design of the final run (95.4% of the limit on the worst layer); fails on a planted segment (earlier run)
 
    * - R9
      - The farthest bank pin is 1.9 mm from the butterflies, and the one spare loop edge covered only one of the two crossbar crossings, so staging both gave 9 edges.
      - medium
      - A one-cycle crossing is a placement target. The fallback stages both crossings and merges add and subtract into the first multiply stage, 8 edges.
      - placed and routed slack on the crossbar paths at the slow corner, loop latency assertion in ase_fft
-     - placed slack -0.13 ns; routed slack open
+     - placed slack -0.13 ns; open: routed setup -1.60 ns at sign-off, long crossbar wires to the west banks among the worst paths
 
    * - R10
      - The channel map sat under the north centre gap, so the clk_core trunk and the input nets could not pass it on Metal1 to Metal4.
@@ -96,7 +96,7 @@ The plan of Loddon-ASE was reviewed against the requirements by working concrete
      - medium
      - Capture registers lie in a row along each bank's pin edge, and the SRAM clock pins get a designed early offset.
      - placed and routed read-path and address-hold slack at every corner
-     - open: SRAM input hold -0.12 ns on the routed trial
+     - hold passes at every corner at sign-off of the final run (worst +0.026 ns, fast); setup open (-1.60 ns)
 
    * - R13
      - Default ABC settings on this kit give about one buffer per logic cell, so a raw cell count misleads the butterfly decision.
@@ -145,7 +145,7 @@ The plan of Loddon-ASE was reviewed against the requirements by working concrete
      - medium
      - Static drop is also run with the activity of one FFT on grid 0 and then on grid 1, each against 1.6%, and the row straps are sized for it. Electromigration keeps the run average.
      - scripts/ir_fft_rows.py on the routed design
-     - passes on placement parasitics (0.46%); routed run open
+     - passes on the routed design of the final run (0.52%)
 
    * - S3
      - The source sends 100 beats and pauses, and software starts BIST, which overwrites that snapshot buffer. The last 92 beats then complete a well-framed snapshot of march data, and false detections leave with a real range and Doppler tag.

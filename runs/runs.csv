@@ -31,3 +31,14 @@ cts_leaf_repeaters,cts,-0.242,-0.34,0.048,,,1982762,cts_balanced_gates.rst
 cts_leaf_repeaters,global_route,-0.800,-20.19,-0.056,0,,,cts_balanced_gates.rst
 signoff_trial,signoff,-3.09,-432,-0.117,0,160152,,signoff_trial.rst
 final_010702d,signoff,-2.226,-116.1,-0.005,0,0,1984414,final_run.rst
+place_rebuild_lef_vias,place,-0.13,-0.40,-0.60,0,,1923037,route_parasitics.rst
+place_butterfly_rotation,place,,,,,,,route_parasitics.rst
+route_grt_incremental_repair,global_route,,,,,,,route_parasitics.rst
+route_grt_light,cts,-0.038,-0.04,0.050,,,,route_parasitics.rst
+route_grt_light,global_route,-0.642,-27.24,0.032,0,,,route_parasitics.rst
+route_grt_light,detail_route,-2.546,-95.57,-0.018,0,0,,route_parasitics.rst
+route_grt_light,eco,-1.602,-63.82,0.026,0,0,1987528,route_parasitics.rst
+route_cts_margin,cts,0.117,0.0,0.050,,,,route_parasitics.rst
+route_cts_margin,global_route,-0.555,-8.04,-0.011,0,,,route_parasitics.rst
+route_cts_margin,detail_route,-2.359,-73.11,-0.021,0,0,,route_parasitics.rst
+route_cts_margin,eco,-1.951,-515.49,0.041,0,0,,route_parasitics.rst

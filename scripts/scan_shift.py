@@ -80,12 +80,13 @@ def chain_flops(instances, chain):
     for name, (cell, pins, _) in instances.items():
         if cell.startswith("sg13g2_sdf"):
             scan_input.setdefault(pins.get("SCD"), []).append(name)
-        elif cell.startswith("sg13g2_buf"):
+        elif cell.startswith(("sg13g2_buf", "sg13g2_dlygate")):
             buffer_input.setdefault(pins.get("A"), []).append(name)
     net = f"scan_in[{chain}]"
     order = []
     while True:
-        # The scan input may hang on a buffer tree that repair built on the net.
+        # The scan input may hang on a buffer tree that repair built on the net,
+        # or behind the delay cells of hold repair.
         nets = [net]
         for tree_net in nets:
             nets.extend(instances[name][1]["X"] for name in buffer_input.get(tree_net, []))

@@ -5,40 +5,52 @@ Loddon-ASE is the azimuth-elevation angle spectrum engine of an automotive imagi
 
 ![routed layout](doc/layout.png)
 
-The picture is the routed block of the final run (3,709.28 x 927.20 um), with grid 0 along the north edge, grid 1 along the south edge, and the snapshot and map row below grid 0.
+The picture is the routed block of the final run (route_grt_light, after the ECO stage; 3,709.28 x 927.20 um), with grid 0 along the north edge, grid 1 along the south edge, and the snapshot and map row below grid 0.
 
 **The block is not signed off.** The checks that fail are listed in signoff/pending with their figures and causes. The RTL is frozen at commit 14e2fb6 (outline, core and supply taps in doc/integration.rst).
 
 Targets
 -------
 
-Figures are from the final run at commit 010702d (RTL frozen at 14e2fb6): routed without the ECO stage, then `signoff run` in two parts (`--only drc,lvs`, and every other group with `--record`). That run gave SIGNOFF FAIL on slack and electrical, with drc and lvs passing in their own run; every other check passed or was not applicable. The lock check was N/A there because the run was made from a separate worktree, and it passes in CI.
+Figures are from the final run of commit f871f6d (RTL frozen at 14e2fb6), database route_grt_light (runs/route_parasitics.rst): synthesis to placement, clock tree, global and detailed route, one ECO round on extracted parasitics, finish and GDS, then one full `signoff run` with `--record` (both modes, default corners, DRC and LVS included). Its verdict was SIGNOFF FAIL: slack failed on setup at the slow corner, and because the pending list still carried a hold row under which nothing failed (that row is now removed); electrical is open; every other check passed, and frozen, rebuilt, levels and record were not applicable. The own checks ran on the same database and sign-off output.
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
-| setup, slow 1.08 V 125 C, 5% OCV | >= 0 | -2.23 ns, 244 endpoints | final sign-off | open |
-| hold, slow / typical / fast | >= 0 | +0.080 / +0.033 / -0.005 ns | final sign-off | open (fast) |
-| placed setup, slow, ideal clocks | within 5% (-0.36 ns) | -0.13 ns | place_new_rtl_full | met |
-| slew, capacitance, fanout | Liberty | 72 slew, 21 capacitance, 1 fanout over | final sign-off | open |
-| clock-pin slew, typical | 150 ps | 128 ps | final sign-off | met |
-| clk_core skew | | 0.60 ns | final sign-off | reported |
-| port budgets and skew | sign-off's | pass | final sign-off | met |
+| setup, slow 1.08 V 125 C, 5% OCV | >= 0 | -1.602 ns, 103 of 18,451 endpoints, TNS -63.8 ns | final sign-off | open |
+| setup, typical / fast; shift mode | >= 0 | +1.770 / +2.600 ns; +3.140 ns at slow | final sign-off | met |
+| hold, slow / typical / fast | >= 0 | +0.091 / +0.059 / +0.026 ns | final sign-off | met |
+| placed setup, slow, ideal clocks | within 5% (-0.36 ns) | -0.13 ns, TNS -0.40 ns | place_rebuild_lef_vias | met |
+| slew, capacitance | Liberty | 30 slew, 8 capacitance pins over | final sign-off | open |
+| port buffers | a buffer at each switching port | 131 ports without | final sign-off | open |
+| clock-pin slew, typical | 150 ps | 132 ps | final sign-off | met |
+| clk_core insertion delay, skew | | 2.10 ns, 0.73 ns (slow) | final sign-off | reported |
+| port budgets and skew | sign-off's | pass (port skew 0.24 ns) | final sign-off | met |
 | static IR drop, per rail | 1.6% at workload | 0.31% | final sign-off | met |
-| IR with one grid's FFT | 1.6% | 0.46% (placement parasitics) | pdn_tap_straps_placed | not run routed |
-| supply current density at 1.25 x | 70% of half the LEF limit | 82% of the target (placement) | pdn_tap_straps_placed | not run routed |
-| clock-trunk average current | half the LEF limit | not run on the final design | | open |
-| starting utilization | 52% | 51.9% (59.5% placed and routed) | final | met |
+| IR with one grid's FFT | 1.6% | 0.52% | scripts/ir_fft_rows.py, final | met |
+| supply current density at 1.25 x peak | 70% of half the LEF limit | 95.4% of that limit, worst layer | scripts/em_supply.py, final | met |
+| clock-trunk average current | half the LEF limit, derated | 41.9% of the derated limit, 133 trunk nets | scripts/em_clock.py, final | met |
+| starting utilization | 52% | 51.9% (59.6% placed and routed) | final sign-off | met |
 | butterfly loop | <= 8 cycles | 7 edges | scripts/loop_latency.py, final | met |
-| throughput | <= 3,000 cycles | 2,591 cycles per detection | bench workload | met |
+| throughput | <= 3,000 cycles | 2,591 cycles per detection | final sign-off (bench) | met |
 | cells | 62,000 | 45,673 logic cells | final sign-off | met |
-| power | | 105.9 mW | final sign-off | reported |
+| power | | 106.0 mW | final sign-off | reported |
 | DRC, LVS | no marker | 0, clean (main rules; extra rules not run) | final sign-off | met |
-| scan shift, every chain | | 8 of 8 chains | scripts/scan_shift.py, final | met |
+| scan shift, every chain | | 8 of 8 chains, no SRAM enable in shift | scripts/scan_shift.py, final | met |
 | four-state reset | | 11 of 11 control outputs known | scripts/xprop_reset.py, final | met |
 | BIST on the final netlist | pass | pass (gatesim, all runs) | final sign-off | met |
-| coverage, mutants | 90%, 26/30 and 14/20 | 100% / 100%, 90% and 85% | final sign-off | met |
+| coverage, mutants | 90%, 85% and 70% | 100% / 100%, 90% and 85% | final sign-off | met |
 
-What is open: setup misses by 2.23 ns on paths from the FFT's grid select and the butterflies to the west banks, because the placer puts the butterflies about 1 mm east of centre and the ECO stage (flow/scripts/eco.tcl, run only on a development database) was not run on the final database. The same ECO would repair the slew and capacitance misses and the three hold endpoints. The supply and clock-trunk electromigration scripts and the per-grid IR run have not been run on the routed design. Six mutants survive; each is listed in the mutants report and none can be seen at the ports without a faulty macro or test-mode traffic. The EM derating factor of 0.5 is the specification's, and doc/em_derating.rst notes that it lies at the mild end of the reference documents' parameters.
+Worst setup path at the slow corner (sign-off's report, clock tree stages left out):
+
+```
+u_engine.u_peak.ring[1]/Q (sdfrbpq_2)      2.789
+fanout10367/X (buf_8)        173 fF        7.088
+fanout16463/X (buf_1)   9    316 fF  slew 1.986  +1.519   8.607
+fanout10366/X (buf_4)                        +0.820   9.427
+u_engine.u_peak.tap_right_mid[16]/D                    10.312   required 8.710   slack -1.602
+```
+
+What is open: setup misses by 1.60 ns. The worst path runs through an sg13g2_buf_1 that the ECO stage's repair_design put on a 316 fF net: the ECO stage does not bar that cell, as placement does. The next worst end in single gates that drive long wires to the west banks' write and read-address registers. On placement estimates these nets read 0.07 to 0.23 pF; extracted, they read 0.18 to 0.67 pF, so no stage before the ECO saw them. The ECO's setup repair could only resize those gates, because buffering failed on them (RSZ-0075). The butterflies sit about 1 mm east of centre, which is where global placement settles them. The same wires give the 30 slew misses. The flow inserts no port buffers (131 ports). Next steps, none of them run yet: bar sg13g2_buf_1 in the ECO stage, buffer the ports at placement, and run a second ECO round. The EM derating factor of 0.5 comes from the specification, and doc/em_derating.rst notes that it lies at the mild end of the reference documents' parameters. Six mutants survive. Each is listed in the mutants report, and none can be seen at the ports without a faulty macro or test-mode traffic.
 
 Documents
 ---------
