@@ -129,8 +129,14 @@ supply EM 95.4% of its limit, clock-trunk EM 41.9%, IR with one grid's FFT
 0.52%, loop 7 edges, all passing. The planted-fault run (make check-faults)
 stopped at its first fault: the hold repair of the ECO stage had put a delay
 cell on scan_in[3], which the fault planter of scripts/scan_shift.py did not
-follow ("chain 3 has 0 flops"). The planter now also follows delay cells;
-that run had not finished when this record was written.
+follow ("chain 3 has 0 flops"). The planter now also follows delay cells,
+and the run was repeated on the same database: the broken chain, the SRAM
+enable in shift, the flop without reset and the planted supply segment
+(425.2% of the limit, on TopMetal1) each failed with their own verdict. The
+clock-trunk fault did not: scripts/em_clock.py stopped on "unparsed fault line
+'capacitance clk_core_hub 3.0'", so the fault file and the script disagree and
+that check has not been seen to fail on a planted trunk on this database. It
+stays on the pending list. The sixth fault (loop) was not reached.
 
 Not run yet: sg13g2_buf_1 barred in the ECO stage, port buffers at
 placement, a second ECO round.

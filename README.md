@@ -50,7 +50,7 @@ fanout10366/X (buf_4)                        +0.820   9.427
 u_engine.u_peak.tap_right_mid[16]/D                    10.312   required 8.710   slack -1.602
 ```
 
-What is open: setup misses by 1.60 ns. The worst path runs through an sg13g2_buf_1 that the ECO stage's repair_design put on a 316 fF net: the ECO stage does not bar that cell, as placement does. The next worst end in single gates that drive long wires to the west banks' write and read-address registers. On placement estimates these nets read 0.07 to 0.23 pF; extracted, they read 0.18 to 0.67 pF, so no stage before the ECO saw them. The ECO's setup repair could only resize those gates, because buffering failed on them (RSZ-0075). The butterflies sit about 1 mm east of centre, which is where global placement settles them. The same wires give the 30 slew misses. The flow inserts no port buffers (131 ports). Next steps, none of them run yet: bar sg13g2_buf_1 in the ECO stage, buffer the ports at placement, and run a second ECO round. The EM derating factor of 0.5 comes from the specification, and doc/em_derating.rst notes that it lies at the mild end of the reference documents' parameters. Six mutants survive. Each is listed in the mutants report, and none can be seen at the ports without a faulty macro or test-mode traffic.
+What is open: setup misses by 1.60 ns. The worst path runs through an sg13g2_buf_1 that the ECO stage's repair_design put on a 316 fF net: the ECO stage does not bar that cell, as placement does. The next worst end in single gates that drive long wires to the west banks' write and read-address registers. On placement estimates these nets read 0.07 to 0.23 pF; extracted, they read 0.18 to 0.67 pF, so no stage before the ECO saw them. The ECO's setup repair could only resize those gates, because buffering failed on them (RSZ-0075). The butterflies sit about 1 mm east of centre, which is where global placement settles them. The same wires give the 30 slew misses. The flow inserts no port buffers (131 ports). In `make check-faults`, the planted clock-trunk fault stops on an unparsed line in its fault file, so that run does not show the clock-trunk check failing, and the loop fault after it was not reached. The other four planted faults fail as they should. Next steps, none of them run yet: bar sg13g2_buf_1 in the ECO stage, buffer the ports at placement, and run a second ECO round. The EM derating factor of 0.5 comes from the specification, and doc/em_derating.rst notes that it lies at the mild end of the reference documents' parameters. Six mutants survive. Each is listed in the mutants report, and none can be seen at the ports without a faulty macro or test-mode traffic.
 
 Documents
 ---------
