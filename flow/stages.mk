@@ -21,12 +21,18 @@ route: $(BUILD)/8_route.odb
 $(BUILD)/8_route.odb: $(BUILD)/7_grt.odb $(call stamp,flow/scripts/detail_route.tcl)
 	flow/scripts/run_stage.sh detail_route
 
-# Two ECO rounds, each a session of its own.
+# Four ECO rounds, each a session of its own: two with a full reroute, then
+# two with an incremental global route.
 eco: $(BUILD)/9_eco.odb
-$(BUILD)/9_eco_1.odb: $(BUILD)/8_route.odb $(call stamp,flow/scripts/eco.tcl flow/scripts/parasitics.tcl)
+ECO_SCRIPTS = flow/scripts/eco_procs.tcl flow/scripts/parasitics.tcl
+$(BUILD)/9_eco_1.odb: $(BUILD)/8_route.odb $(call stamp,flow/scripts/eco.tcl $(ECO_SCRIPTS))
 	ECO_ROUND=1 flow/scripts/run_stage.sh eco
-$(BUILD)/9_eco.odb: $(BUILD)/9_eco_1.odb
+$(BUILD)/9_eco_2.odb: $(BUILD)/9_eco_1.odb $(call stamp,flow/scripts/eco.tcl $(ECO_SCRIPTS))
 	ECO_ROUND=2 flow/scripts/run_stage.sh eco
+$(BUILD)/9_eco_3.odb: $(BUILD)/9_eco_2.odb $(call stamp,flow/scripts/eco_incremental.tcl $(ECO_SCRIPTS))
+	ECO_ROUND=3 flow/scripts/run_stage.sh eco_incremental
+$(BUILD)/9_eco.odb: $(BUILD)/9_eco_3.odb $(call stamp,flow/scripts/eco_incremental.tcl $(ECO_SCRIPTS))
+	ECO_ROUND=4 flow/scripts/run_stage.sh eco_incremental
 
 FINAL = $(addprefix $(BUILD)/,10_final.odb 10_final.def 10_final.v 10_final.sdc 10_final.spef 10_final_slow.spef 10_final_fast.spef loddon_ase.lef)
 finish: $(FINAL)
