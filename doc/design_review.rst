@@ -75,7 +75,7 @@ The plan of Loddon-ASE was reviewed against the requirements by working concrete
      - medium
      - A one-cycle crossing is a placement target. The fallback stages both crossings and merges add and subtract into the first multiply stage, 8 edges.
      - placed and routed slack on the crossbar paths at the slow corner, loop latency assertion in ase_fft
-     - placed slack -0.13 ns; open: routed setup -0.708 ns at sign-off after the two-round ECO stage (10 endpoints), the worst a crossbar wire into grid 0 bank 0's write register
+     - placed slack -0.13 ns; open: routed setup -0.127 ns at sign-off after the four-round ECO stage (2 endpoints), both in butterfly 0's real-part adder
 
    * - R10
      - The channel map sat under the north centre gap, so the clk_core trunk and the input nets could not pass it on Metal1 to Metal4.
@@ -96,7 +96,7 @@ The plan of Loddon-ASE was reviewed against the requirements by working concrete
      - medium
      - Capture registers lie in a row along each bank's pin edge, and the SRAM clock pins get a designed early offset.
      - placed and routed read-path and address-hold slack at every corner
-     - open: at sign-off of the final run hold misses by 0.049 ns at the fast corner on two interpolator scan-data paths (the read-path and address-hold paths pass at every corner); setup open (-0.708 ns)
+     - hold met at sign-off of the final run at every corner in both modes (+0.052 ns at fast); setup open (-0.127 ns)
 
    * - R13
      - Default ABC settings on this kit give about one buffer per logic cell, so a raw cell count misleads the butterfly decision.

@@ -135,16 +135,10 @@ macros. Round 2 brought the detoured set down from 47 and 274 nets to 19, and
 the worst slack from -2.55 to -0.71 ns, but it also broke two hold paths by
 up to 0.049 ns, which a third round would have to carry again.
 
-Next steps, none of them run: a last round on incremental global routing, so
-that the unchanged nets keep their guides (buffer removal before
-global_route -start_incremental was tried in a test session and does not
-stop the router; removal while it runs does); an ECO that routes only the
-changed nets, once the router reads back its own off-grid jogs; and a wider
-channel above the snapshot row with the bank-register placement it allows,
-which is a floorplan change and needs a full rerun.
+The next run (below) added two rounds on incremental global routing.
 
-Sign-off of the final run
--------------------------
+Sign-off of the two-round run
+-----------------------------
 
 The finish stage, Liberty views and GDS followed round 2 (commit f0f25c1),
 then one full ``signoff run`` with ``--record``: SIGNOFF FAIL, with slack,
@@ -161,4 +155,97 @@ reset 11 of 11, supply EM 95.7% of its limit, clock-trunk EM 39.6% of the
 derated limit, IR with one grid's FFT 0.53%, loop 7 edges; all pass.
 ``make check-faults`` passed: each of the six planted faults failed its
 check, the clock-trunk fault at 292.9% of the derated limit and the loop
+fault at 9 edges.
+
+Incremental rounds (eco_incremental)
+------------------------------------
+
+Rounds 3 and 4 (eco_incremental.tcl) repair as rounds 1 and 2 do, but open
+an incremental global route (global_route -start_incremental) once the
+extraction is loaded, and close it with -end_incremental after legalization:
+only the nets that the round changes get new guides, and every other net is
+detail-routed again along its old guides. A round also runs for a hold miss
+at the fast corner, and each register clock pin over 0.200 ns of slew at
+slow gets an sg13g2_buf_8 of its own ahead of the repair (sign-off's limit is
+150 ps at typical; the worst pin read 232.2 ps at slow for 152.4 ps at
+typical). Rounds 1 and 2 were rebuilt from the split scripts and read the
+same figures as before (-1.102 ns, then -0.708 ns), and 9_eco_2.odb is
+byte-identical to the two-round run's 9_eco.odb.
+
+Test runs in a folder of their own, at 7 threads, without the clock-pin
+buffers:
+
+* round 3 on the two-round database: 34 long-wire buffers, repair_design 9
+  buffers in 30 nets, setup repair 4 buffers and 13 resized (estimate +0.064
+  ns), hold 26 buffers; 84 instances changed; two antenna passes; extracted
+  setup +0.023 ns, hold +0.039 ns at fast; 2 slew and 3 capacitance pins over
+  (snapshot buffer 1 A_ADDR[0] at 0.61 ns, three grid A_DOUT pins at 0.07 pF).
+* round 4 on that: 5 long-wire buffers, extracted setup +0.049 ns, hold
+  +0.043 ns, no slew or capacitance pin over. A sign-off run of slack,
+  electrical and clocks on it (finish stage in the test folder) passed slack
+  and electrical and failed only the clock-pin slew: 161.74 ps at
+  read_data[1] of grid 0 bank 0, on a leaf net that the tree builder had
+  clustered across the snapshot row (buffer at y 516 um, registers at y 357
+  to 754, 219 to 236 fF of wire). That run gave the clock-pin buffers.
+
+The stage run (8 threads, the committed scripts):
+
+* round 3: 5 clock-pin buffers (read_data[1], [11], [26] and [29] of grid 0
+  bank 0 and clear_address[7] of the peak unit, 0.206 to 0.232 ns at slow),
+  34 long-wire buffers, repair_design 9 buffers in 30 nets, setup repair 4
+  buffers and 13 resized (estimate +0.064 ns), hold 27 buffers; 90
+  instances changed; antenna passes with 30 and 1 diodes. Extracted: setup
+  +0.043 ns, hold +0.149 ns (slow) and +0.030 ns (fast); 2 slew pins
+  (snapshot buffer 1 A_ADDR[0], 0.60 ns) and 3 capacitance pins (grid
+  A_DOUT, 0.07 pF) over; no register clock pin over 0.200 ns.
+* round 4: 7 long-wire buffers (the three A_DOUT nets among them),
+  repair_design 3 buffers in 24 nets; the repair started at -0.262 ns on the
+  estimates of the new nets and ended at +0.064 ns with 3 resized; hold 7
+  buffers; 20 instances changed. Extracted: setup -0.127 ns, TNS -0.24 ns
+  over 2 endpoints; hold +0.155 ns (slow) and +0.052 ns (fast); 2 slew pins
+  over (B_DIN[25] and B_BIST_DIN[25] of grid 0 bank 2, 0.64 ns against 0.60
+  ns); no capacitance pin over.
+
+The worst path after round 4, at slow (the stage's extraction)::
+
+  g_unit[0].diff_im[2]/CLK      clock latency 2.268 ns           2.268
+  fanout13420/X (buf_2)          175 fF  slew 0.563               3.141
+  fanout17100/X (buf_2)          187 fF  slew 0.490               5.261
+  ...20 logic stages of the butterfly's real-part adder
+  -> g_unit[0].real_partial[16]/D  capture latency 2.048 ns   slack -0.127
+
+A butterfly path of 28 stages whose fan-out buffers of the repair drive 130 to
+190 fF each, with 0.22 ns of clock skew against it. Round 4 saw it at -0.262
+ns once its new nets were estimated, and its repair of +0.064 ns on
+estimates came out 0.19 ns worse once routed: the margin of 0.05 ns on the
+estimated nets is too small for nets of this length. The test run at 7
+threads, with other buffers, ended this path above zero.
+
+========================== ================= ================= =====================
+run                        setup slow (ns)   TNS (ns)          hold fast (ns)
+========================== ================= ================= =====================
+test round 3 (7 threads)   +0.023            0.00              +0.039
+test round 4 (7 threads)   +0.049            0.00              +0.043
+eco_incremental round 3    +0.043            0.00              +0.030
+eco_incremental round 4    -0.127            -0.24             +0.052
+========================== ================= ================= =====================
+
+Sign-off of the four-round run
+------------------------------
+
+The finish stage, Liberty views (one session a corner) and GDS followed round
+4 (commit e77819c), then one full ``signoff run`` with ``--record``: SIGNOFF
+FAIL. Slack failed on setup at slow (-0.127 ns, 2 of 18,451 endpoints, the
+path above) and electrical on two slew pins at slow (B_DIN[25] and
+B_BIST_DIN[25] of grid 0 bank 2, 0.642 ns against 0.595 ns). Hold passed at
+every corner in both modes (+0.155, +0.098 and +0.052 ns at slow, typical and
+fast), capacitance passed, and the worst register clock pin read 119.6 ps at
+typical; the pending rows for hold, capacitance and clock-pin slew failed as
+empty and were removed. DRC 0, LVS clean, and every other check passed.
+
+The own checks on the same database: scan shift 8 of 8 chains, four-state
+reset 11 of 11, supply EM 95.5% of its limit, clock-trunk EM 34.8% of the
+derated limit, IR with one grid's FFT 0.53%, loop 7 edges; all pass.
+``make check-faults`` passed: each of the six planted faults failed its
+check, the clock-trunk fault at 292.8% of the derated limit and the loop
 fault at 9 edges.

@@ -47,3 +47,7 @@ eco_chains,eco,-1.489,-10.20,-0.030,0,0,,eco_rounds.rst
 eco_chains_round2_test,eco,-4.375,-17.41,-0.009,0,0,,eco_rounds.rst
 eco_long_wires_round1,eco,-1.102,-4.06,0.023,0,0,,eco_rounds.rst
 eco_long_wires_round2,eco,-0.708,-1.61,-0.049,0,0,,eco_rounds.rst
+eco_incremental_test_round3,eco,0.023,0.00,0.039,0,0,,eco_rounds.rst
+eco_incremental_test_round4,eco,0.049,0.00,0.043,0,0,,eco_rounds.rst
+eco_incremental_round3,eco,0.043,0.00,0.030,0,0,,eco_rounds.rst
+eco_incremental_round4,eco,-0.127,-0.24,0.052,0,0,,eco_rounds.rst

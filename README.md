@@ -5,31 +5,31 @@ Loddon-ASE is the azimuth-elevation angle spectrum engine of an automotive imagi
 
 ![routed layout](doc/layout.png)
 
-The picture is the routed block of the final run (route_grt_light with the two-round ECO stage of commit f0f25c1; 3,709.28 x 927.20 um), with grid 0 along the north edge, grid 1 along the south edge, and the snapshot and map row below grid 0.
+The picture is the routed block of the final run (route_grt_light with the four-round ECO stage of commit e77819c; 3,709.28 x 927.20 um), with grid 0 along the north edge, grid 1 along the south edge, and the snapshot and map row below grid 0.
 
 **The block is not signed off.** The checks that fail are listed in signoff/pending with their figures and causes. The RTL is frozen at commit 14e2fb6 (outline, core and supply taps in doc/integration.rst).
 
 Targets
 -------
 
-Figures are from the final run of commit f0f25c1 (RTL frozen at 14e2fb6): the routed database of route_grt_light (runs/route_parasitics.rst), then the ECO stage in two rounds on extracted parasitics (runs/eco_rounds.rst, run eco_long_wires), finish and GDS, then one full `signoff run` with `--record` (both modes, default corners, DRC and LVS included). Its verdict was SIGNOFF FAIL: slack (setup at the slow corner, hold at the fast corner), clocks (one clock-pin slew at typical) and electrical (slew, capacitance, and the pending list's port-buffer row under which nothing failed any more; that row is now removed) failed; every other check passed, and frozen, rebuilt, levels and record were not applicable. The own checks ran on the same database and sign-off output.
+Figures are from the final run of commit e77819c (RTL frozen at 14e2fb6): the routed database of route_grt_light (runs/route_parasitics.rst), then the ECO stage in four rounds on extracted parasitics, two with a full reroute and two on incremental global routing (runs/eco_rounds.rst, run eco_incremental), finish and GDS, then one full `signoff run` with `--record` (both modes, default corners, DRC and LVS included). Its verdict was SIGNOFF FAIL: slack (setup at the slow corner) and electrical (two slew pins at slow) failed, and slack, clocks and electrical also failed on pending rows under which nothing failed any more (hold at fast, clock-pin slew at typical, capacitance); those rows are now removed. Every other check passed, and frozen, rebuilt, levels and record were not applicable. The own checks ran on the same database and sign-off output.
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
-| setup, slow 1.08 V 125 C, 5% OCV | >= 0 | -0.708 ns, 10 of 18,451 endpoints, TNS -1.63 ns | final sign-off | open |
-| setup, typical / fast; shift mode | >= 0 | +1.613 / +2.503 ns; +3.171 ns at slow | final sign-off | met |
-| hold, slow / typical / fast | >= 0 | +0.123 / +0.053 / -0.049 ns (2 endpoints, both modes) | final sign-off | open |
+| setup, slow 1.08 V 125 C, 5% OCV | >= 0 | -0.127 ns, 2 of 18,451 endpoints, TNS -0.24 ns | final sign-off | open |
+| setup, typical / fast; shift mode | >= 0 | +1.812 / +2.621 ns; +5.228 ns at slow | final sign-off | met |
+| hold, slow / typical / fast | >= 0 | +0.155 / +0.098 / +0.052 ns (both modes) | final sign-off | met |
 | placed setup, slow, ideal clocks | within 5% (-0.36 ns) | -0.13 ns, TNS -0.40 ns | place_rebuild_lef_vias | met |
-| slew, capacitance | Liberty | 17 slew and 5 capacitance pins over at slow | final sign-off | open |
+| slew, capacitance | Liberty | 2 slew pins over at slow (none at typical and fast); no capacitance pin over | final sign-off | open |
 | port buffers | a buffer at each switching port | every switching port buffered | final sign-off | met |
-| clock-pin slew, typical | 150 ps | 152.4 ps at one of 8,695 pins | final sign-off | open |
+| clock-pin slew, typical | 150 ps | 119.6 ps worst of 8,695 pins | final sign-off | met |
 | clk_core insertion delay, skew | | 2.09 ns, 0.68 ns (slow) | final sign-off | reported |
-| port budgets and skew | sign-off's | pass (port skew 0.25 ns) | final sign-off | met |
+| port budgets and skew | sign-off's | pass (port skew 0.23 ns) | final sign-off | met |
 | static IR drop, per rail | 1.6% at workload | 0.31% | final sign-off | met |
 | IR with one grid's FFT | 1.6% | 0.53% | scripts/ir_fft_rows.py, final | met |
-| supply current density at 1.25 x peak | 70% of half the LEF limit | 95.7% of that limit, worst layer | scripts/em_supply.py, final | met |
-| clock-trunk average current | half the LEF limit, derated | 39.6% of the derated limit, 133 trunk nets | scripts/em_clock.py, final | met |
-| starting utilization | 52% | 51.9% (59.9% placed and routed) | final sign-off | met |
+| supply current density at 1.25 x peak | 70% of half the LEF limit | 95.5% of that limit, worst layer | scripts/em_supply.py, final | met |
+| clock-trunk average current | half the LEF limit, derated | 34.8% of the derated limit, 133 trunk nets | scripts/em_clock.py, final | met |
+| starting utilization | 52% | 51.9% (60.0% placed and routed) | final sign-off | met |
 | butterfly loop | <= 8 cycles | 7 edges | scripts/loop_latency.py, final | met |
 | throughput | <= 3,000 cycles | 2,591 cycles per detection | final sign-off (bench) | met |
 | cells | 62,000 | 45,673 logic cells | final sign-off | met |
@@ -40,17 +40,17 @@ Figures are from the final run of commit f0f25c1 (RTL frozen at 14e2fb6): the ro
 | BIST on the final netlist | pass | pass (gatesim, all runs) | final sign-off | met |
 | coverage, mutants | 90%, 85% and 70% | 100% / 100%, 90% and 85% | final sign-off | met |
 
-Worst setup path at the slow corner (the ECO stage's extraction, which reads the same -0.708 ns as sign-off; clock tree stages left out):
+Worst setup path at the slow corner (the ECO stage's extraction, which reads the same -0.127 ns as sign-off; logic stages shortened):
 
 ```
-u_engine.u_scatter.grid_address[3]/Q (sdfrbpq_1)    95 fF            3.045
-eco_wire16734/X (buf_8, long-wire buffer)          107 fF            5.297
-fanout10157..10153 (buf_2, four levels)                              6.432
-_107832_/Y (o21ai_1)                   221 fF  slew 3.267  +2.564    9.139
-u_engine.g_grid[0].g_bank[0].u_bank.write_data_q[13]/D   slack -0.708
+u_engine.u_fft.g_unit[0].u_butterfly.diff_im[2]/CLK   latency 2.268      2.268
+fanout13420/X (buf_2)                  175 fF  slew 0.563               3.141
+fanout17100/X (buf_2)                  187 fF  slew 0.490               5.261
+...20 stages of the real-part adder
+u_engine.u_fft.g_unit[0].u_butterfly.real_partial[16]/D  latency 2.048  slack -0.127
 ```
 
-What is open: setup misses by 0.71 ns on 10 endpoints, and hold by 0.049 ns on two scan-data paths at the fast corner. The ECO stage works on extracted parasitics in two rounds: each buffers the long wires that the previous route made and routes the block afresh, and that route detours a few other nets into the 60 um channel of bank registers between the snapshot row and grid 0. The worst path now ends at such a net (221 fF, 3.27 ns of slew), and the hold misses, the clock-pin slew of 152 ps and the worst slew pins appeared with the same second route (after round 1 the fast-corner hold read +0.023 ns). Four attempts at setup are recorded (runs/route_parasitics.rst, runs/eco_rounds.rst): ECO on wire-load nets -1.602 ns, clock-tree margins -1.951 ns, hybrid parasitics -0.920 ns, and the two-round stage with long-wire buffers -0.708 ns. Next steps, none of them run: a last round on incremental global routing, which keeps the guides of the unchanged nets; an ECO that routes only the changed nets; and a wider channel above the snapshot row, a floorplan change that needs a full rerun. In `make check-faults` on the final database each of the six planted faults fails its check with its own verdict: a broken scan chain, an SRAM enable in shift, a register without reset, an over-limit supply segment (425.2%), a heavy clock trunk (292.9% of the derated limit) and an extra butterfly stage (9 loop edges). The EM derating factor of 0.5 comes from the specification, and doc/em_derating.rst notes that it lies at the mild end of the reference documents' parameters. Six mutants survive. Each is listed in the mutants report, and none can be seen at the ports without a faulty macro or test-mode traffic.
+What is open: setup misses by 0.127 ns on two endpoints of butterfly 0's real-part adder, and two SRAM data pins (B_DIN[25] of grid 0 bank 2 and its BIST twin) are 0.047 ns over their slew limit at slow. The ECO stage now ends with two rounds on incremental global routing, which keep the guides of every net that the repair leaves alone; that closed hold, capacitance and the clock-pin slew (register clock pins on leaf nets clustered across the snapshot row get a buffer of their own), and brought setup from -0.708 to -0.127 ns. The last round repaired the butterfly path to +0.064 ns on placement estimates of its new fan-out nets, and it came out 0.19 ns worse once routed; a test of the same two rounds at 7 threads ended at +0.049 ns with no electrical miss. Five attempts at setup are recorded (runs/route_parasitics.rst, runs/eco_rounds.rst): ECO on wire-load nets -1.602 ns, clock-tree margins -1.951 ns, hybrid parasitics -0.920 ns, the two-round stage with long-wire buffers -0.708 ns, and four rounds with two incremental ones -0.127 ns. Next steps, not run: a fifth, incremental round (each costs about 55 minutes), and a larger setup margin on nets that a round times on estimates. In `make check-faults` on the final database each of the six planted faults fails its check with its own verdict: a broken scan chain, an SRAM enable in shift, a register without reset, an over-limit supply segment (425.2%), a heavy clock trunk (292.8% of the derated limit) and an extra butterfly stage (9 loop edges). The EM derating factor of 0.5 comes from the specification, and doc/em_derating.rst notes that it lies at the mild end of the reference documents' parameters. Six mutants survive. Each is listed in the mutants report, and none can be seen at the ports without a faulty macro or test-mode traffic.
 
 Documents
 ---------
