@@ -241,7 +241,9 @@ B_BIST_DIN[25] of grid 0 bank 2, 0.642 ns against 0.595 ns). Hold passed at
 every corner in both modes (+0.155, +0.098 and +0.052 ns at slow, typical and
 fast), capacitance passed, and the worst register clock pin read 119.6 ps at
 typical; the pending rows for hold, capacitance and clock-pin slew failed as
-empty and were removed. DRC 0, LVS clean, and every other check passed.
+empty and were removed. DRC 0, LVS clean, and every other check passed. A
+run of slack, electrical and clocks alone with the new pending list passed
+clocks and left slack and electrical open, each on its pending row.
 
 The own checks on the same database: scan shift 8 of 8 chains, four-state
 reset 11 of 11, supply EM 95.5% of its limit, clock-trunk EM 34.8% of the
