@@ -258,8 +258,16 @@ module ase_tb;
   int     records_loose = 0;
   bit     threshold_unsure = 1'b0;
 
+  // A snapshot can be sent under a TUSER of the bench's choosing and be expected to give the
+  // records of another snapshot of the case, as when its beats never reach the buffer.
+  int          record_source = -1;   // case snapshot whose records are expected, -1 for its own
+  bit          tuser_force = 1'b0;
+  logic [23:0] tuser_forced = '0;
+
   function automatic void push_expected(input int snap);
     expected_t entry;
+    int        source;
+    source = record_source >= 0 ? record_source : snap;
     if (accepted_count == MAX_ACCEPTED)
       fail("too many snapshots in one run");
     accepted_snap[accepted_count] = snap;
@@ -267,10 +275,12 @@ module ase_tb;
     accepted_last_beat[accepted_count] = -1;
     accepted_done[accepted_count] = -1;
     if (snap_good[snap]) begin
-      for (int r = 0; r < snap_rec_count[snap]; r++) begin
-        entry.record = record_mem[snap_rec_first[snap] + r];
+      for (int r = 0; r < snap_rec_count[source]; r++) begin
+        entry.record = record_mem[snap_rec_first[source] + r];
+        if (tuser_force)
+          entry.record[23:0] = tuser_forced;
         entry.accepted = 16'(accepted_count);
-        entry.last = (r == snap_rec_count[snap] - 1);
+        entry.last = (r == snap_rec_count[source] - 1);
         entry.loose = threshold_unsure;
         expect_q.push_back(entry);
       end
@@ -563,6 +573,8 @@ module ase_tb;
       s_axis_tuser = beat_mem[beat][55:32];
       if (tuser_noise && beat != snap_first[beat_snap[beat]])
         s_axis_tuser = 24'(random32());
+      if (tuser_force && beat == snap_first[beat_snap[beat]])
+        s_axis_tuser = tuser_forced;
       s_axis_tlast = beat_mem[beat][56];
       drive_beat = beat;
       @(posedge clk_core);
@@ -603,6 +615,7 @@ module ase_tb;
 
   // REGISTER MASTER
   int  core_ack_limit = 0;   // edges; 0 leaves a core access unbounded
+  int  core_ack_fastest = 0; // edges of the quickest core access with the core ready throughout
 
   function automatic bit core_address(input logic [9:0] address);
     return (address >= ADDR_COMMAND && address <= ADDR_DETECTION_COUNT) || address[9:8] == 2'b01;
@@ -612,7 +625,9 @@ module ase_tb;
   task automatic reg_transfer(input logic write, input logic [9:0] address, input logic [31:0] data,
                               output logic [31:0] read_data, output bit done);
     int      edges;
+    int      ready_edges;   // edges since the core was last not ready
     bit      timed;
+    bit      waited;        // the core was not ready at some edge of the transfer
     realtime start;
     done = 1'b0;
     read_data = '0;
@@ -623,11 +638,19 @@ module ase_tb;
     reg_addr = address;
     reg_wdata = data;
     timed = rst_reg_n && reg_quiet == 0;
+    waited = !rst_core_n || core_quiet != 0;
     start = $realtime;
     edges = 0;
+    ready_edges = 0;
     while (1) begin
       @(posedge clk_reg);
       edges++;
+      if (!rst_core_n || core_quiet != 0) begin
+        waited = 1'b1;
+        ready_edges = 0;
+      end else begin
+        ready_edges++;
+      end
       if (!rst_reg_n) begin
         #1;
         reg_req = 1'b0;
@@ -651,6 +674,14 @@ module ase_tb;
                      core_ack_limit));
     if (core_address(address) && core_sync != 0 && core_reset_fall < start - 2.0 * REG_PERIOD_NS)
       fail($sformatf("access to %03h acknowledged while the core is in reset", address));
+
+    // configuration before a waiting access
+    if (timed && core_address(address) && !waited && (core_ack_fastest == 0 || edges < core_ack_fastest))
+      core_ack_fastest = edges;
+    if (core_address(address) && waited && ready_edges > 0 && ready_edges < core_ack_fastest)
+      fail($sformatf("access to %03h acknowledged %0d clk_reg edges after the core was ready again, %s %0d",
+                     address, ready_edges, "before the configuration could cross; a fresh access takes",
+                     core_ack_fastest));
     #1;
     reg_req = 1'b0;
     reg_we = 1'b0;
@@ -1002,6 +1033,43 @@ module ase_tb;
     if (!done)
       fail("map write in test mode cut short");
     expect_read(ADDR_MAP + 10'(SNAPSHOT_BEATS), 32'(kept), 32'hffff, "map entry written in test mode");
+  endtask
+
+  // Sends case snapshot snap under the given TUSER, expecting the records of source.
+  task automatic send_as(input int snap, input int source, input logic [23:0] tuser);
+    record_source = source;
+    tuser_force = 1'b1;
+    tuser_forced = tuser;
+    send_snapshots(snap, snap + 1);
+    record_source = -1;
+    tuser_force = 1'b0;
+  endtask
+
+  // Snapshots received with test_mode = 1 never reach their buffers, so each is
+  // placed from the samples that its buffer held before, under its own TUSER.
+  task automatic run_test_mode_input();
+    logic [23:0] tuser;
+    configure("max_peaks");
+    if (snap_count < 2 || snap_rec_count[0] <= 16 || snap_rec_count[1] == 0)
+      fail("max_peaks case must start with two snapshots with peaks, the first with more than 16");
+    tuser = beat_mem[snap_first[0]][55:32];
+
+    // snapshot 0 in both buffers and both grids, the scan held by m_det_ready
+    ready_percent = 0;
+    send_snapshots(0, 1);
+    send_as(0, 0, ~tuser);
+    // Both FFTs must be over before test mode, because a grid access then would spoil a spectrum.
+    wait_core(8000);
+
+    // snapshot 1 twice in test mode, so that it meets both buffers
+    test_mode = 1'b1;
+    send_as(1, 0, tuser ^ 24'h5a5a5a);
+    send_as(1, 0, tuser ^ 24'ha5a5a5);
+    wait_core(20);
+    test_mode = 1'b0;
+    ready_percent = 100;
+    drain(40000, "snapshots received in test mode");
+    expect_counters("after snapshots received in test mode");
   endtask
 
   function automatic logic [9:0] unused_address(input int i);
@@ -1565,6 +1633,7 @@ module ase_tb;
       "single": begin
         run_single();
         run_map_change();
+        run_test_mode_input();
       end
       "map_edge":     run_case("map_edge");
       "reset_core":   run_reset_core();
