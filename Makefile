@@ -63,7 +63,7 @@ $(BUILD)/5_place_shift.rpt: $(BUILD)/5_place.odb $(call stamp,flow/scripts/repor
 	FLOW_MODE=shift flow/scripts/run_stage.sh report
 
 picture: doc/layout.png
-doc/layout.png: $(BUILD)/5_place.odb $(call stamp,flow/scripts/picture.py)
+doc/layout.png: $(BUILD)/10_final.def $(call stamp,flow/scripts/picture.py)
 	flow/scripts/run_stage.sh picture
 
 include flow/stages.mk

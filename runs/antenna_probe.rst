@@ -1,41 +1,64 @@
 Antenna probe with a stricter deck
 ==================================
 
-A probe, not part of sign-off: sign-off's antenna check ran the kit's deck
-and passed on the final GDS of commit bba02ec.
+A probe, not part of sign-off: sign-off's antenna check runs the kit's deck
+and passed on every final GDS below.
 
-Method. The kit's KLayout antenna deck counts a gate as protected when its
-net reaches any diffusion, also a driver's that only a higher metal joins;
-during manufacture that driver is not yet connected when the lower metals
-are etched. A copy of the deck made at run time (not committed) counts only
-antenna diodes larger than 0.16 um2 as protection and evaluates every other
-gate's cumulative ratio against the limit of 200 (the kit's Ant.b rules).
-It ran single-threaded in 37 minutes on each GDS. Markers were mapped to
-instances by their coordinates on the final database.
+Method
+------
 
-======================== ======== ==========================================
-GDS                      sites    ratios over 200
-======================== ======== ==========================================
-commit e77819c           12       249.9, 220.8, 214.7 (2), 203.3, 202.2 (2),
-                                  201.1, 200.4 (2), 200.3 (2)
-round 5 run 1            12       249.9, 220.8, 214.7 (2), 202.2 (2), 201.4
-                                  (2), 201.1, 200.5, 200.4 (2)
-commit bba02ec (final)   11       249.9, 220.8, 215.0 (2), 202.2 (2), 201.1,
-                                  200.4 (2), 200.3 (2)
-======================== ======== ==========================================
+The kit's KLayout antenna deck counts a gate as protected when its net
+reaches any diffusion, also a driver's that only a higher metal joins.
+During manufacture that driver is not yet connected when the lower metals
+are etched. ``make check-antenna-probe`` (scripts/antenna_probe.py) makes a
+copy of the deck at run time in its output folder, in which only antenna
+diodes larger than 0.16 um2 protect, and evaluates every other gate's
+cumulative ratio against the limit of 200 (the kit's Ant.b rules). It then
+traces each marked gate to its pin: the marker is moved into the frame of
+the instance that holds it, and the gate poly is followed through contacts,
+metals and vias to a pin label in the cell's or SRAM's own layout. The deck
+runs on one core for 37 to 43 minutes. The probe prints ANTENNA PROBE PASS
+when no gate is over 200, and FAIL with the list otherwise.
 
-A site is one gate polygon; pairs are the two fingers of one gate. On the
-final GDS the sites lie on about seven nets:
+Runs
+----
 
-* inside grid 0 bank 2's SRAM, on gates reached from its pins: 249.9 (the
-  worst, at x 2281 um, y 830 um), 220.8, 215.0 and 200.3, with most of the
-  area on Metal3 and Metal4. The pins were not traced. The two worst
-  figures did not change between the three GDS, although every signal wire
-  was routed again in between.
-* standard cells: hold16190 (sg13g2_dlygate4sd3_1) on s_axis_tdata[16]
-  at 202.2, read_data[4] of grid 1 bank 0 at 201.1, and y_re[5] of
-  butterfly 1 at 200.4.
+================================= ======== ==========================================
+GDS                               sites    ratios over 200
+================================= ======== ==========================================
+commit e77819c (deck by hand)     12       249.9, 220.8, 214.7 (2), 203.3, 202.2 (2),
+                                           201.1, 200.4 (2), 200.3 (2)
+round 5 run 1 (deck by hand)      12       249.9, 220.8, 214.7 (2), 202.2 (2), 201.4
+                                           (2), 201.1, 200.5, 200.4 (2)
+commit bba02ec (deck by hand)     11       249.9, 220.8, 215.0 (2), 202.2 (2), 201.1,
+                                           200.4 (2), 200.3 (2)
+commit bba02ec (the probe)        10 pins  FAIL, 7 nets (below)
+================================= ======== ==========================================
 
-No diode was added for them: the fix is an sg13g2_antennanp beside each
-of these inputs in an ECO round, with the pins inside the SRAM traced
-first. It is listed as open in the README.
+On the first three GDS a site is one gate polygon, and the two fingers of
+one gate count twice. The probe counts pins. Its run on the GDS of commit
+bba02ec, the signed-off block before the antenna round, failed with ten pins
+on seven nets::
+
+   249.9 at 2281.03 829.81: u_engine.g_grid[0].g_bank[2].u_bank.u_macro/B_ADDR[7] (RM_IHPSG13_2P_256x32_c2_bm_bist), net net11213
+   220.8 at 2322.34 808.56: u_engine.g_grid[0].g_bank[2].u_bank.u_macro/A_BIST_ADDR[0] (RM_IHPSG13_2P_256x32_c2_bm_bist), net net13883
+   215.0 at 2196.20 789.62: u_engine.g_grid[0].g_bank[2].u_bank.u_macro/B_BIST_DIN[13] (RM_IHPSG13_2P_256x32_c2_bm_bist), net net11226
+   202.2 at 1861.64 823.02: hold16190/A (sg13g2_dlygate4sd3_1), net s_axis_tdata[16]
+   201.1 at 1986.16 163.59: u_engine.g_grid[1].g_bank[0].u_bank.read_data[4]$_DFF_P_/CLK (sg13g2_sdfrbpq_1), net clk_leaf_repeater_42_net15946
+   200.4 at 2700.89 169.14: u_engine.u_fft.g_unit[1].u_butterfly.y_re[5]$_DFF_P_/SCD (sg13g2_sdfrbpq_1), net u_engine.g_grid[1].g_bank[2].u_bank.write_data_q[21]
+   200.3 at 2053.24 787.81: u_engine.g_grid[0].g_bank[2].u_bank.u_macro/B_DIN[5] (RM_IHPSG13_2P_256x32_c2_bm_bist), net net11220
+   ANTENNA PROBE FAIL: 10 gate sites over 200, worst 249.9
+
+(The functional and BIST pins of one SRAM port share a net, so each SRAM
+net shows two pins; only the worse is copied here.) The four SRAM nets run
+from distant drivers on Metal3 and Metal4 and are joined to their driver only
+on Metal5. Their marked gates sit inside the SRAM, reached over 3 to 16 um2
+of the macro's own Metal2. In the per-layer figures of the worst gate, Metal2
+gives 86.5, Metal3 73.0 and Metal4 90.3, and Metal5 adds nothing because the
+driver is joined by then.
+
+Fix
+---
+
+ECO round 6 (runs/eco_rounds.rst, section "Antenna round") puts an
+sg13g2_antennanp on each of the seven nets beside the marked pin.

@@ -343,3 +343,49 @@ u_interp.split_valid, 297.2 fF against 300 fF); register clock-pin slew
 126.2 ps at typical; clk_core insertion 2.09 ns, skew 0.670 ns, port skew
 0.218 ns; IR drop 0.31%; power 106.3 mW; utilization 60.0%; DRC 0 and LVS
 clean (main rules; the kit's extra rules and density not run).
+
+Antenna round
+-------------
+
+A sixth round (eco_antenna.tcl) starts from 9_eco_sized.odb with round 5's
+extraction. It puts an sg13g2_antennanp on each of the seven nets that the
+strict antenna probe marked on the GDS of commit bba02ec (runs/antenna_probe.rst),
+beside the marked gate. It also sizes for margin, because each new route
+has moved slack and SRAM pin loads: setup repair by sizing up to 0.25 ns,
+one size up for single-drive cells (suffix _1, 300 fF limit) that carry 270
+to 300 fF, and an sg13g2_buf_4 at each SRAM output within 20% of its 64 fF
+limit. A resized cell whose pins have less than 0.05 ns of hold slack gets
+its old cell back. Every signal wire is then routed again, as in round 5.
+
+* Trials, stopped before routing. The load rule first took every driver
+  over 270 fF, also buffers whose own limits are 0.6 to 4.8 pF, and sized up
+  about 40 of them (sg13g2_buf_8 to sg13g2_buf_16 on 400 to 530 fF). Setup
+  on the extraction rose only to +0.151 ns, since the larger buffers loaded
+  their drivers, and hold at fast fell from +0.056 to +0.030 ns. The rule
+  now takes single-drive cells only, and the hold guard was added.
+* Run 1 (without SRAM output buffers): 19 cells sized by the repair, 6
+  registers to sg13g2_sdfrbpq_2 for load (u_interp.split_valid at 297.2
+  fF, entry_valid, two denominator_in bits, two bank read_data bits), +0.251
+  ns on round 5's extraction, no cell given back. After the route: setup
+  +0.175 ns at slow, hold +0.052 ns at fast, and one capacitance pin over,
+  A_DOUT[14] of grid 0 bank 2 at 69.3 fF against 64 fF. It read 56.5 fF on
+  round 5's extraction, so round 5's route had already moved it past its
+  20% margin; its buffer stands 290 um away.
+* Run 2 (the committed script): six SRAM outputs buffered (A_DOUT[14] of grid
+  0 bank 2, A_DOUT[24] of snapshot buffer 0, A_DOUT[1] of grid 1 bank 2,
+  A_DOUT[7], [20] and [22] of grid 1 bank 1), then the same sizing as run 1
+  (+0.251 ns, hold +0.056 ns on the extraction); 38 instances changed or
+  new, 15 moved in legalization. The seven diodes landed next to their
+  gates (the four of grid 0 bank 2 in the row below the macro, within 1 um
+  of their pins in x). Detailed route clean after one antenna pass (4
+  nets), 4,466,264 um of wire. Own extraction: setup +0.199 ns at slow,
+  hold +0.154 ns (slow) and +0.050 ns (fast), no slew or capacitance pin
+  over.
+
+========================== ================= ================= =====================
+run                        setup slow (ns)   TNS (ns)          hold fast (ns)
+========================== ================= ================= =====================
+eco_sizing run 2           +0.095            0.00              +0.056
+eco_antenna run 1          +0.175            0.00              +0.052
+eco_antenna run 2          +0.199            0.00              +0.050
+========================== ================= ================= =====================

@@ -53,3 +53,5 @@ eco_incremental_round3,eco,0.043,0.00,0.030,0,0,,eco_rounds.rst
 eco_incremental_round4,eco,-0.127,-0.24,0.052,0,0,,eco_rounds.rst
 eco_sizing_round5_run1,eco,0.137,0.00,0.056,0,0,1102673,eco_rounds.rst
 eco_sizing_round5_run2,eco,0.095,0.00,0.056,0,0,1102894,eco_rounds.rst
+eco_antenna_round6_run1,eco,0.175,0.00,0.052,0,0,1103141,eco_rounds.rst
+eco_antenna_round6_run2,eco,0.199,0.00,0.050,0,0,1103206,eco_rounds.rst

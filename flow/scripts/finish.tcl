@@ -30,7 +30,7 @@ if {[info exists ::env(VIEW_CORNER)]} {
 }
 
 source $::env(PROJECT_DIR)/flow/scripts/common.tcl
-set start 9_eco_sized.odb
+set start 9_eco_antenna.odb
 if {[info exists ::env(FINISH_FROM)]} { set start $::env(FINISH_FROM) }
 load_stage $start
 source $project/flow/scripts/parasitics.tcl

@@ -11,7 +11,7 @@ mkdir -p "$BUILD_DIR/logs"
 log="$BUILD_DIR/logs/$stage${FLOW_MODE:+_$FLOW_MODE}${ECO_ROUND:+_$ECO_ROUND}.log"
 case "$stage" in
   picture)
-    "${PYTHON_EXE:-python3}" "$PROJECT_DIR/flow/scripts/picture.py" "$BUILD_DIR/5_place.def" "$PROJECT_DIR/doc/layout.png" 2>&1 | tee "$log" ;;
+    "${PYTHON_EXE:-python3}" "$PROJECT_DIR/flow/scripts/picture.py" "$BUILD_DIR/10_final.def" "$PROJECT_DIR/doc/layout.png" 2>&1 | tee "$log" ;;
   *)
     openroad -no_init -no_splash -exit -threads "$NUM_CORES" "$PROJECT_DIR/flow/scripts/$stage.tcl" 2>&1 | tee "$log"
     status=$(grep -c -E '^\[ERROR|^Error' "$log" || true)
