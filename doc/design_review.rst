@@ -75,7 +75,7 @@ The plan of Loddon-ASE was reviewed against the requirements by working concrete
      - medium
      - A one-cycle crossing is a placement target. The fallback stages both crossings and merges add and subtract into the first multiply stage, 8 edges.
      - placed and routed slack on the crossbar paths at the slow corner, loop latency assertion in ase_fft
-     - placed slack -0.13 ns; routed setup met at sign-off after the five-round ECO stage (+0.095 ns at slow, worst path in butterfly 1's imaginary-part adder); loop latency 7 edges
+     - placed slack -0.13 ns; routed setup met at sign-off after the six-round ECO stage (+0.199 ns at slow, worst path in butterfly 0's imaginary-part adder); loop latency 7 edges
 
    * - R10
      - The channel map sat under the north centre gap, so the clk_core trunk and the input nets could not pass it on Metal1 to Metal4.
@@ -96,7 +96,7 @@ The plan of Loddon-ASE was reviewed against the requirements by working concrete
      - medium
      - Capture registers lie in a row along each bank's pin edge, and the SRAM clock pins get a designed early offset.
      - placed and routed read-path and address-hold slack at every corner
-     - hold met at sign-off of the final run at every corner in both modes (+0.056 ns at fast); setup met (+0.095 ns at slow; the SRAM read paths had at least 0.63 ns of slack before the last round)
+     - hold met at sign-off of the final run at every corner in both modes (+0.050 ns at fast); setup met (+0.199 ns at slow); SRAM output loads within 87% of their limit after their buffers
 
    * - R13
      - Default ABC settings on this kit give about one buffer per logic cell, so a raw cell count misleads the butterfly decision.

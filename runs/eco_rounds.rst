@@ -389,3 +389,26 @@ eco_sizing run 2           +0.095            0.00              +0.056
 eco_antenna run 1          +0.175            0.00              +0.052
 eco_antenna run 2          +0.199            0.00              +0.050
 ========================== ================= ================= =====================
+
+Sign-off of the six-round run
+-----------------------------
+
+The finish stage, Liberty views and GDS followed run 2, then one full
+``signoff run`` with ``--record`` on commit aaedc8d: SIGNOFF PASS, 30 checks
+passed; frozen, rebuilt, levels and record not applicable. Setup +0.199 /
++1.817 / +2.623 ns at slow, typical and fast (shift mode +5.228 ns at slow);
+hold +0.154 / +0.098 / +0.050 ns (both modes); no slew, capacitance or
+fanout pin over at any corner (worst slew at slow A_DIN[11] of snapshot
+buffer 1, 0.515 ns against 0.595 ns; worst capacitance at slow A_DOUT[11] of
+grid 1 bank 1, 55.5 fF against 64 fF); register clock-pin slew 123.5 ps at
+typical; clk_core insertion 2.09 ns, skew 0.68 ns, port skew 0.22 ns; IR
+drop 0.31%; power 106.3 mW; utilization 60.0%; DRC 0 and LVS clean (main
+rules). The worst setup path is butterfly 0's w_re_add[0] to
+imag_partial[26], with 0.22 ns of clock skew against it; the worst hold
+path is a scan path at fast, write_data_q[9] of grid 0 bank 1 to an
+interpolator register's SCD pin.
+
+The own checks on the same database passed: scan shift 8 of 8 chains, 11 of
+11 control outputs known after reset, supply EM 95.5% and clock-trunk EM
+33.8% of their limits, IR with one grid's FFT 0.53%, loop 7 edges. Each
+planted fault of ``make check-faults`` failed its check.

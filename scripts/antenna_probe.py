@@ -151,13 +151,16 @@ def main():
     lyrdb = args.lyrdb
     if not lyrdb:
         deck_dir = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks")
-        deck = os.path.join(args.out, "strict.drc")
+        # KLayout takes a relative report path from the layout's folder, and
+        # ends with status 0 when it cannot write there.
+        out = os.path.abspath(args.out)
+        deck = os.path.join(out, "strict.drc")
         strict_deck(os.path.join(deck_dir, "antenna.drc"), deck_dir, deck)
-        lyrdb = os.path.join(args.out, "antenna.lyrdb")
+        lyrdb = os.path.join(out, "antenna.lyrdb")
         if os.path.exists(lyrdb):
             os.remove(lyrdb)
         with open(os.path.join(args.out, "klayout.log"), "w") as log:
-            status = subprocess.call(["klayout", "-b", "-r", deck, "-rd", f"input={args.gds}", "-rd", f"topcell={args.top}",
+            status = subprocess.call(["klayout", "-b", "-r", deck, "-rd", f"input={os.path.abspath(args.gds)}", "-rd", f"topcell={args.top}",
                                       "-rd", f"report={lyrdb}"], stdout=log, stderr=subprocess.STDOUT)
         if status != 0 or not os.path.exists(lyrdb):
             sys.exit(f"antenna probe: KLayout ended with {status} and report {'present' if os.path.exists(lyrdb) else 'missing'}")
