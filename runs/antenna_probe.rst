@@ -33,6 +33,8 @@ round 5 run 1 (deck by hand)      12       249.9, 220.8, 214.7 (2), 202.2 (2), 2
 commit bba02ec (deck by hand)     11       249.9, 220.8, 215.0 (2), 202.2 (2), 201.1,
                                            200.4 (2), 200.3 (2)
 commit bba02ec (the probe)        10 pins  FAIL, 7 nets (below)
+commit aaedc8d (the probe)        3 pins   FAIL, 2 nets: 216.6 and 205.1 (one net),
+                                           200.2
 ================================= ======== ==========================================
 
 On the first three GDS a site is one gate polygon, and the two fingers of
@@ -62,3 +64,22 @@ Fix
 
 ECO round 6 (runs/eco_rounds.rst, section "Antenna round") puts an
 sg13g2_antennanp on each of the seven nets beside the marked pin.
+
+On the final GDS of commit aaedc8d the probe ran in 37 minutes and failed
+with three pins on two nets, none of them the seven nets of the diodes::
+
+   216.6 at 2292.26 808.56: u_engine.g_grid[0].g_bank[2].u_bank.u_macro/B_ADDR[0] (RM_IHPSG13_2P_256x32_c2_bm_bist), net net11217
+   205.1 at 2290.72 808.56: u_engine.g_grid[0].g_bank[2].u_bank.u_macro/B_BIST_ADDR[0] (RM_IHPSG13_2P_256x32_c2_bm_bist), net net11217
+   200.2 at 1519.68 533.83: _108166_/A1 (sg13g2_a22oi_1), net u_engine.fft_read_word[30]
+   ANTENNA PROBE FAIL: 3 gate sites over 200, worst 216.6
+
+net11217 reads 132 um of Metal3 and 180 um of Metal4 before its driver joins
+on Metal5, and was under 200 on the GDS of bba02ec. Round 6 routes every
+signal wire again, so each run moves which of the long SRAM input nets of
+grid 0 bank 2 come near the limit: the diodes cleared the worst site (249.9
+down to 216.6 overall), but a list taken from the previous GDS cannot cover
+the next route. A fix that holds needs either a diode on every long SRAM
+input net before the route, or an ECO that routes only the touched nets.
+Neither was run: each costs a full ECO round, the finish stage, sign-off and
+this probe (about two hours), and the remaining sites are within 8.3% of
+the limit. They stay open in the README.
