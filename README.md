@@ -57,7 +57,7 @@ What is open, or weak:
 - Hold is thin at the fast corner: +0.050 ns, on a scan path (write_data_q[9] of grid 0 bank 1 to the SCD pin of an interpolator register). Each new route has moved the worst setup path by about 0.1 ns against the repair's own figure, and SRAM output loads by up to 23%.
 - The strict antenna probe (`make check-antenna-probe`, runs/antenna_probe.rst; not part of sign-off, whose antenna check passes with the kit's deck) counts only antenna diodes as protection, not a driver that only a higher metal joins. It fails on the final GDS with three pins on two nets over the ratio of 200: B_ADDR[0] and B_BIST_ADDR[0] of grid 0 bank 2 at 216.6 and 205.1, and an sg13g2_a22oi_1 input at 200.2. The diodes of the sixth round cleared the ten pins that it marked before (worst 249.9), but the new route brought another long SRAM input net of the same bank over the limit.
 - The flow's own report counts antenna diodes as fanout and shows five pins over 8 (clk_core_gate_feed_4 at 14); sign-off counts diodes as capacitance, not fanout, and passes.
-- DRC ran the kit's main rules only. Sign-off leaves the extra rules out above 10,000 cells, as a release does, and density (for a GDS after fill) was not run. A run of the kit's maximal deck on the final GDS, on one core, had not finished after 1.5 hours and gave no result.
+- DRC ran the kit's main rules only. Sign-off leaves the extra rules out above 10,000 cells, as a release does, and density (for a GDS after fill) was not run. A run of the kit's maximal deck on the final GDS, on one core, was stopped after 2 hours without having reported its first rule, so it gave no result.
 - Three mutants survive, and no port-level test can catch them with the kit's fault-free SRAM models: 3 (full_first without reset; it is always written before it is read), 21 (a BIST failure of grid 0 bank 1 alone; every bank sees the same march, so fail bits differ only with a faulty macro) and 102 (fill_count cleared on bist_finished outside BIST_RUN; the pulse comes only in BIST_RUN). The test that catches mutant 94 runs the engine with test_mode = 1 and scan_en = 0, outside scan, and relies on the SRAM enables being held at 0 there.
 - The twelve bench runs take about 60 s together, above the 40 s that the sign-off tool recommends for its repeated runs; every check passed within its time-out.
 
