@@ -6,12 +6,19 @@ BUILD ?= build/flow
 ORFS_WORK = $(CURDIR)/$(BUILD)/orfs
 ORFS_RESULTS = $(ORFS_WORK)/results/ihp-sg13g2/loddon_ase/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES) $(ORFS_ARGS)
+	WORK_HOME=$(ORFS_WORK) NUM_CORES=$(STAGE_THREADS) $(ORFS_ARGS)
 
 export TMPDIR ?= /tmp
 export PROJECT_DIR = $(CURDIR)
 export BUILD_DIR = $(CURDIR)/$(BUILD)
 export NUM_CORES
+
+# THREADS
+# Every stage runs on a fixed number of threads, so that the same sources give
+# the same database whatever NUM_CORES is. NUM_CORES sets only the sign-off run
+# and the checks.
+export STAGE_THREADS = 8
+
 .PHONY: all synth floorplan scan pdn place report picture flow-check floorplan-check early ci-flow clean-flow
 all: place
 
@@ -31,7 +38,13 @@ FORCE:
 # SYNTHESIS
 synth: $(BUILD)/1_synth.odb
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-$(BUILD)/1_synth.odb: $(call stamp,$(RTL_FILES) design.json flow/config.mk flow/constraints/func.sdc)
+# Synthesis reads only the top and the file list of design.json, so a change
+# of the bench settings beside them does not rebuild the block.
+$(STAMPS)/rtl_list.sha: FORCE
+	@mkdir -p $(dir $@)
+	@$(PYTHON) -c 'import json; d = json.load(open("design.json")); print(d["top"], *d["files"])' | sha1sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(BUILD)/1_synth.odb: $(STAMPS)/rtl_list.sha $(call stamp,$(RTL_FILES) flow/config.mk flow/constraints/func.sdc)
 	mkdir -p $(BUILD)
 	$(ORFS) synth
 	cp $(ORFS_RESULTS)/1_synth.odb $(ORFS_RESULTS)/1_2_yosys.v $(BUILD)/
@@ -50,11 +63,9 @@ pdn: $(BUILD)/4_pdn.odb
 $(BUILD)/4_pdn.odb: $(BUILD)/3_scan.odb $(call stamp,flow/scripts/pdn.tcl)
 	flow/scripts/run_stage.sh pdn
 
-# Placement runs are compared at one thread count, so the stage always runs on
-# four, whatever NUM_CORES is.
 place: $(BUILD)/5_place.odb
 $(BUILD)/5_place.odb: $(BUILD)/4_pdn.odb $(call stamp,flow/scripts/place.tcl) $(call stamp,flow/constraints/func.sdc)
-	NUM_CORES=4 flow/scripts/run_stage.sh place
+	STAGE_THREADS=4 flow/scripts/run_stage.sh place
 
 report: $(BUILD)/5_place.rpt $(BUILD)/5_place_shift.rpt
 $(BUILD)/5_place.rpt: $(BUILD)/5_place.odb $(call stamp,flow/scripts/report.tcl)
@@ -67,6 +78,7 @@ doc/layout.png: $(BUILD)/10_final.def $(call stamp,flow/scripts/picture.py)
 	flow/scripts/run_stage.sh picture
 
 include flow/stages.mk
+include flow/handoff.mk
 include scripts/checks.mk
 
 # CHECKS
@@ -88,8 +100,8 @@ clean-flow:
 # The own checks read what the signoff run leaves in build/signoff, so they
 # run after it even when it fails; the target fails if either does.
 .PHONY: signoff
-signoff: handoff
+signoff: layout
 	status=0; \
-	signoff run signoff/loddon_ase.toml -j $(NUM_CORES) || status=1; \
+	signoff run signoff/loddon_ase.toml --record -j $(NUM_CORES) || status=1; \
 	$(MAKE) --no-print-directory BUILD=$(BUILD) checks || status=1; \
 	exit $$status

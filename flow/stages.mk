@@ -1,13 +1,13 @@
 # CLOCK TREE, ROUTING AND HAND-OFF
-# Included by the Makefile, which sets BUILD, FLOW_HOME, NUM_CORES and PYTHON
-# and exports PROJECT_DIR, BUILD_DIR and NUM_CORES. Each stage restarts from
+# Included by the Makefile, which sets BUILD, FLOW_HOME, STAGE_THREADS and
+# PYTHON and exports PROJECT_DIR, BUILD_DIR and STAGE_THREADS. Each stage restarts from
 # the database of the one before.
 KIT_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_VIEWS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
 VIEW_CORNERS = slow typ fast
 
-.PHONY: cts global_route route eco finish views gds handoff
+.PHONY: cts global_route route eco finish views gds layout
 
 cts: $(BUILD)/6_cts.odb
 $(BUILD)/6_cts.odb: $(BUILD)/5_place.odb $(call stamp,flow/scripts/cts.tcl flow/scripts/parasitics.tcl) $(call stamp,flow/constraints/func.sdc)
@@ -50,7 +50,7 @@ $(FINAL) &: $(BUILD)/$(FINISH_FROM) $(call stamp,flow/scripts/finish.tcl flow/sc
 # One session for each corner's Liberty view
 views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/loddon_ase_$(corner).lib)
 $(BUILD)/loddon_ase_%.lib: $(BUILD)/10_final.odb $(BUILD)/10_final.spef $(call stamp,flow/scripts/finish.tcl)
-	VIEW_CORNER=$* FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
+	VIEW_CORNER=$* FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -exit -threads $(STAGE_THREADS) \
 	  flow/scripts/finish.tcl > $(BUILD)/logs/view_$*.log 2>&1
 	! grep -E '^\[ERROR|^Error' $(BUILD)/logs/view_$*.log
 	test -s $@
@@ -65,4 +65,5 @@ $(BUILD)/loddon_ase.gds: $(BUILD)/10_final.def $(call stamp,flow/scripts/stream_
 	  $(foreach macro,$(SRAM_VIEWS),--gds $(KIT_SRAM)/gds/$(macro).gds) \
 	  --out $@ > $(BUILD)/logs/gds.log 2>&1 || { cat $(BUILD)/logs/gds.log; rm -f $@; exit 1; }
 
-handoff: finish views gds
+# The database, netlist, parasitics, LEF, Liberty and GDS of the block
+layout: finish views gds

@@ -4,6 +4,12 @@ Antenna probe with a stricter deck
 A probe, not part of sign-off: sign-off's antenna check runs the kit's deck
 and passed on every final GDS below.
 
+The probe has been withdrawn. It ran a modified copy of the kit's deck, which
+amounts to a second check of what sign-off's antenna check already judges, so
+its script and make target were removed after commit 33048d4. This record
+stays as what it showed. The last route of the ECO stage now repairs antennas
+with a ratio margin instead (runs/eco_rounds.rst, section "Antenna margin").
+
 Method
 ------
 

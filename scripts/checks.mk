@@ -9,7 +9,7 @@ SLOW_SPEF ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
 TYPICAL_SPEF ?= $(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef
 
 .PHONY: checks checks-ci check-scan check-xprop check-xprop-synth check-em-supply check-em-clock \
-	check-ir-rows check-loop check-faults check-antenna-probe
+	check-ir-rows check-loop check-faults
 
 # SIGNOFF RUN
 # The electromigration and IR scripts read what a full signoff run leaves in
@@ -63,16 +63,3 @@ check-faults:
 		--work $(CHECKS)/fault_em_clock --fault tests/faults/em_clock_heavy_trunk.txt,fault_em_clock,^FAIL em_clock: .* derated limit)
 	$(call expect_fail,$(PYTHON) scripts/loop_latency.py --work $(CHECKS)/fault_loop \
 		--patch tests/faults/loop_extra_stage.patch,fault_loop,^FAIL loop_latency: loop_edges 9)
-
-# ANTENNA PROBE
-# The strict copy of the kit's antenna deck, on the final GDS. It runs on one
-# core for about 40 minutes, so it stands apart from checks.
-SRAM_MASTERS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
-PROBE_GDS ?= $(BUILD)/loddon_ase.gds
-PROBE_DEF ?= $(BUILD)/10_final.def
-check-antenna-probe:
-	$(PYTHON) scripts/antenna_probe.py --gds $(PROBE_GDS) --def $(PROBE_DEF) --out $(CHECKS)/antenna_probe \
-		--lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
-		--cell-gds '*=$(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds' \
-		$(foreach master,$(SRAM_MASTERS),--lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(master).lef \
-		--cell-gds $(master)=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(master).gds)

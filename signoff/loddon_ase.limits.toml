@@ -83,3 +83,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_cycles_per_detection"
 max = 3000
+
+# The frozen outline, 3,709.28 x 927.20 um, from 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 3440000

@@ -3,7 +3,7 @@ set build $::env(BUILD_DIR)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set sram_masters {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist}
-set_thread_count $::env(NUM_CORES)
+set_thread_count $::env(STAGE_THREADS)
 
 # Signals route on Metal2 to TopMetal1. TopMetal2 is the chip's.
 set min_routing_layer Metal2

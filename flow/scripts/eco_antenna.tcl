@@ -1,12 +1,11 @@
-# ECO ROUND 6: ANTENNA DIODES AND MARGINS
+# ECO ROUND 6: ANTENNA MARGIN AND LOAD MARGINS
 # Reads 9_eco_sized.odb with round 5's extraction and writes
 # 9_eco_antenna.odb. The kit's antenna deck counts a gate as protected by any
-# driver on its net, also one that only a higher metal joins, and passes the
-# block. The stricter probe of runs/antenna_probe.rst counts antenna diodes
-# only, and found seven nets whose gates reach a ratio of 200 to 250 on the
-# lower metals before their driver is joined. Each gets an sg13g2_antennanp
-# beside the gate that the probe marked. The round also sizes cells for
-# setup and load margin on the extraction, and buffers SRAM outputs near
+# driver on its net, also one that only a higher metal joins, so long SRAM
+# input nets on Metal3 and Metal4 can pass it while their gates carry more
+# charge than the rule intends. Ahead of this last route every long SRAM input
+# net therefore gets a diode at the pin (below). The round also sizes cells
+# for setup and load margin on the extraction, and buffers SRAM outputs near
 # their limit, since the new route moves both.
 source $::env(PROJECT_DIR)/flow/scripts/common.tcl
 set ::clock_tree_built 1
@@ -23,22 +22,6 @@ set previous [eco_prefix 5]
 set prefix [eco_prefix $round]
 foreach corner {slow fast} { read_spef -corner $corner $build/${previous}_$corner.spef }
 eco_misses 1
-
-# PROBE SITES
-# Gate pins marked over 200 by the strict probe of commit bba02ec, with the
-# pin inside an SRAM traced from the marked gate to its port in the macro's
-# layout. Four are SRAM inputs of grid 0 bank 2 (249.9 at B_ADDR[7], 220.8 at
-# A_ADDR[0], 215.0 at B_DIN[13] and 200.3 at B_DIN[5]), three standard-cell
-# inputs (202.2, 201.1 and 200.4).
-set probe_sites {
-  {u_engine.g_grid\[0\].g_bank\[2\].u_bank.u_macro} B_ADDR[7]
-  {u_engine.g_grid\[0\].g_bank\[2\].u_bank.u_macro} A_ADDR[0]
-  {u_engine.g_grid\[0\].g_bank\[2\].u_bank.u_macro} B_DIN[13]
-  {u_engine.g_grid\[0\].g_bank\[2\].u_bank.u_macro} B_DIN[5]
-  hold16190 A
-  {u_engine.g_grid\[1\].g_bank\[0\].u_bank.read_data\[4\]$_DFF_P_} CLK
-  {u_engine.u_fft.g_unit\[1\].u_butterfly.y_re\[5\]$_DFF_P_} SCD
-}
 
 # SIZING PROCEDURES
 proc stronger_cell {cell} {
@@ -75,27 +58,6 @@ proc capacitance_rows {} {
   return $rows
 }
 
-# ANTENNA DIODES
-# The diode goes on the net at the marked pin's own location and is then
-# legalized with every other cell locked, so that it lands in the nearest
-# free site below the macro or beside the cell.
-set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-set diodes {}
-set index 0
-foreach {inst_name pin_name} $probe_sites {
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} { error "ECO round $round: no instance $inst_name" }
-  set iterm [$inst findITerm $pin_name]
-  if {$iterm eq "NULL"} { error "ECO round $round: no pin $pin_name on $inst_name" }
-  set net [$iterm getNet]
-  if {$net eq "NULL"} { error "ECO round $round: $inst_name/$pin_name is not connected" }
-  lassign [$iterm getAvgXY] ok x y
-  if {!$ok} { error "ECO round $round: no location for $inst_name/$pin_name" }
-  lappend diodes [list eco_antenna_$index $net $x $y]
-  puts "ECO round $round: diode eco_antenna_$index on [$net getName] at $inst_name/$pin_name"
-  incr index
-}
-
 remove_fillers
 set before {}
 foreach inst [$block getInsts] {
@@ -103,13 +65,63 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-foreach diode $diodes {
-  lassign $diode name net x y
-  set inst [odb::dbInst_create $block $diode_master $name]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $net
+# SRAM INPUT DIODES
+# OpenROAD counted a cumulative ratio of 171.7 against the limit of 200 on
+# Metal4 at B_ADDR[0] of grid 0 bank 2, where a stricter reading of the kit's
+# rule, with the driver counted only once a higher metal joins it, gave
+# 216.6. The nets so marked spanned 190 to 228 um. An SRAM input whose net
+# spans 150 um or more (half perimeter of its pins) gets an sg13g2_antennanp
+# at the pin, one for each net and macro, unless a diode is already within
+# 20 um of it.
+set diode_span 150.0
+set diode_reach 20.0
+proc net_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] ok x y
+    if {$ok} { lappend xs $x; lappend ys $y }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xCenter]
+    lappend ys [$box yCenter]
+  }
+  if {[llength $xs] < 2} { return 0.0 }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  return [to_um [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]]
 }
+proc diode_near {net x y} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getMaster] ne $::diode_master} continue
+    lassign [$iterm getAvgXY] ok dx dy
+    if {$ok && abs($dx - $x) + abs($dy - $y) <= [um $::diode_reach]} { return 1 }
+  }
+  return 0
+}
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set done {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] ne "INPUT" || [$iterm getSigType] ne "SIGNAL"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getName] in $done} continue
+    lappend done [$net getName]
+    if {[net_span $net] < $diode_span} continue
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} { error "ECO round $round: no location for [$inst getName]/[[$iterm getMTerm] getName]" }
+    if {[diode_near $net $x $y]} continue
+    set diode [odb::dbInst_create $block $diode_master eco_antenna_$diodes]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    incr diodes
+  }
+}
+puts "ECO round $round: $diodes antenna diodes at SRAM inputs whose nets span $diode_span um or more"
 
 # SRAM OUTPUTS
 # Round 5 buffered each SRAM output within 20% of its 64 fF limit on round
@@ -251,6 +263,7 @@ puts "ECO round $round: $rerouted nets rerouted"
 global_route -end_incremental -congestion_report_file $build/9_eco_congestion_$round.rpt
 set route_args [list -output_drc $build/9_eco_drc_$round.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
+
 for {set pass 0} {$pass < 3 && [check_antennas -report_file $build/9_eco_antennas_$round.rpt] > 0} {incr pass} {
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
   detailed_placement

@@ -10,7 +10,7 @@ if {[info exists ::env(VIEW_CORNER)]} {
   set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
   set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
   set suffix [dict get {slow {slow_1p08V_125C slow_1p08V_125C} typ {typ_1p20V_25C typ_1p20V_25C} fast {fast_1p32V_m40C fast_1p32V_m55C}} $corner]
-  set_thread_count $::env(NUM_CORES)
+  set_thread_count $::env(STAGE_THREADS)
   read_liberty $platform/lib/sg13g2_stdcell_[lindex $suffix 0].lib
   foreach master {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist} {
     read_liberty $sram/lib/${master}_[lindex $suffix 1].lib

@@ -8,10 +8,16 @@ remove_buffers
 repair_tie_fanout sg13g2_stdcell_slow_1p08V_125C/sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_stdcell_slow_1p08V_125C/sg13g2_tiehi/L_HI
 
-# CORE SIZE
-# The core holds the synthesized cells and the macros at 52% utilization, in
-# a 4:1 die with the core inset by 10 um. The macro rows set a lower bound on
-# the width: four banks, two 40 um gaps and the 200 um centre gap.
+# OUTLINE
+# The outline is frozen. Its derivation from 52% starting utilization is in
+# the plan (section "Floorplan"): 240 rows of 3.78 um and 3,843 pairs of
+# 0.48 um sites, with the core inset by 10 um.
+set inset 10.0
+set core_width 3689.28
+set core_height 907.20
+set die_width [expr {$core_width + 2 * $inset}]
+set die_height [expr {$core_height + 2 * $inset}]
+
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -19,24 +25,6 @@ foreach inst [$block getInsts] {
   set area [expr {[to_um [$master getWidth]] * [to_um [$master getHeight]]}]
   if {[$master isBlock]} { set macro_area [expr {$macro_area + $area}] } else { set cell_area [expr {$cell_area + $area}] }
 }
-set utilization 0.52
-set inset 10.0
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set die_height [expr {(100.0 + sqrt(10000.0 - 16.0 * (400.0 - $core_area))) / 8.0}]
-
-set bank_width 702.83
-set bank_height 136.97
-set centre_gap 200.0
-set bank_gap 40.0
-set edge_margin 20.0
-set row_width [expr {4 * $bank_width + 2 * $bank_gap + $centre_gap + 2 * $edge_margin}]
-
-set row_height 3.78
-set site_width 0.48
-set core_height [expr {ceil(($die_height - 2 * $inset) / $row_height) * $row_height}]
-set core_width [expr {ceil(max(4 * ($core_height + 2 * $inset) - 2 * $inset, $row_width) / (2 * $site_width)) * 2 * $site_width}]
-set die_width [expr {$core_width + 2 * $inset}]
-set die_height [expr {$core_height + 2 * $inset}]
 puts [format "FLOORPLAN cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.1f%%" \
   $cell_area $macro_area $core_width $core_height $die_width $die_height \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
@@ -63,6 +51,11 @@ make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 # Grid 0 lies along the north core edge with its pins facing south, grid 1
 # along the south edge mirrored so that its pins face north. The snapshot row
 # hangs 60 um under grid 0, leaving the centre column free of macros.
+set bank_width 702.83
+set bank_height 136.97
+set centre_gap 200.0
+set bank_gap 40.0
+set site_width 0.48
 set centre [expr {$core_left + round($core_width / 2.0 / $site_width) * $site_width}]
 set grid_x [list \
   [expr {$centre - $centre_gap / 2 - 2 * $bank_width - $bank_gap}] \

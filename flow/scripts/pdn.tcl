@@ -14,27 +14,22 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # OUTLINE
 set die [$block getDieArea]
 set die_width [to_um [$die xMax]]
-set die_height [to_um [$die yMax]]
 set core [$block getCoreArea]
 set core_left [to_um [$core xMin]]
 set row_height [to_um [[[lindex [$block getRows] 0] getSite] getHeight]]
 proc snap {value} { return [expr {round($value / 0.01) * 0.01}] }
 
 # TAP STRAPS
-# Supply enters at five taps per rail, at x = (2i + 1) W / 10 and mid-height.
+# Supply enters at five taps per rail, at mid-height and at x = (2i + 1) W / 10
+# of the frozen outline (W = 3,709.28 um).
 # Each tap sits on a VDD and VSS pair of wide TopMetal1 straps, sized for the
 # tap's own share of the current, the centre one for 1.4 times an even fifth.
 # A strap of 11.2 um holds a fifth of 83 mA at 1.25 times peak to 35% of the
 # TopMetal1 target even if all of it leaves the tap in one direction. The
 # centre pair, at 1.4 times that width, still clears the nearest rail stubs.
 set tap_spacing 4.0
-set tap_shares {1.0 1.0 1.4 1.0 1.0}
-set tap_widths {}
-set tap_centres {}
-for {set i 0} {$i < 5} {incr i} {
-  lappend tap_widths [snap [expr {11.2 * [lindex $tap_shares $i]}]]
-  lappend tap_centres [expr {(2 * $i + 1) * $die_width / 10.0}]
-}
+set tap_centres {370.928 1112.784 1854.640 2596.496 3338.352}
+set tap_widths {11.2 11.2 15.68 11.2 11.2}
 
 # REGULAR STRAPS
 # TopMetal1 pairs at a pitch of W / 20, centred at odd multiples of W / 40, so
@@ -93,7 +88,7 @@ pdngen
 
 # SUPPLY TAPS
 # Each tap is a square block pin on its tap strap, as wide as the strap.
-set tap_y [expr {$die_height / 2.0}]
+set tap_y 463.60
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   set term [odb::dbBTerm_create $net $net_name]

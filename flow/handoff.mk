@@ -1,0 +1,2 @@
+# HAND-OFF
+handoff: layout
