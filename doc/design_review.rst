@@ -101,7 +101,7 @@ The plan of Loddon-ASE was reviewed against the requirements by working concrete
    * - R13
      - Default ABC settings on this kit give about one buffer per logic cell, so a raw cell count misleads the butterfly decision.
      - medium
-     - Logic cells are counted with REMOVE_ABC_BUFFERS = 1, buffers and ties aside, for both settings. The ceiling stays at twice the estimate. The counts were 42,729 with two units and 33,765 with one. The plan's rule picks the count nearer 31,000, which is one unit, but the specification accepts one unit only when synthesis runs over, two stay inside the 62,000 ceiling, and only two meet the locked 3,000 cycles per detection, so two are kept.
+     - Logic cells are counted with REMOVE_ABC_BUFFERS = 1, buffers and ties aside, for both settings. The ceiling stays at twice the estimate. The counts were 42,729 with two units and 33,765 with one. The plan's rule picks the count nearer 31,000, which is one unit, but the specification accepts one unit only when synthesis runs over, two stay inside the 62,000 ceiling, and only two meet the specification's 3,000 cycles per detection, so two are kept.
      - first synthesis record in runs/ with both counts
      - done (runs/synth_butterflies.rst)
 

@@ -1,7 +1,7 @@
 Loddon-ASE plan
 ===============
 
-Loddon-ASE is the azimuth-elevation angle spectrum engine of an automotive imaging-radar processor. It is built flat as one level, ``loddon_ase``, in IHP SG13G2 at 140 MHz, with about 31,000 standard cells (estimate) and 11 SRAM macros.
+Loddon-ASE is the azimuth-elevation angle spectrum engine of an automotive imaging-radar processor. It is built flat as one level, ``loddon_ase``, in IHP SG13G2 at 140 MHz, with 11 SRAM macros. The specification estimates about 31,000 standard cells. Synthesis gives 45,673 logic cells (buffers and ties aside), because the block holds 8,695 flip-flops where about 5,000 were expected (see "Size" below).
 
 For every range-Doppler detection the block receives one calibrated snapshot of 192 virtual-array channels on its north edge. It places the channels on a 64 x 16 azimuth-elevation grid, runs a two-dimensional FFT in place, finds the 3x3 local maxima of the power above a programmable threshold, refines each maximum by parabolic interpolation and sends one 64-bit record per peak from its south edge. A register port on its own clock holds the configuration and the channel map.
 
@@ -43,7 +43,12 @@ target                                            3,000          5,600
 
 At 2,795 cycles the block gives 50,000 detections per second, against the 46,700 that 3,000 cycles give. The margin is 7% with two butterflies and 4% with one. The peak scan of grid Y reads one word a cycle, 1,024 cycles plus its pipeline, well inside the same period.
 
-NUM_BUTTERFLIES is a parameter of ``loddon_ase`` and is planned at 2, the most that four banks can feed. At the first synthesis both settings are synthesized and their logic cells counted (buffers and ties aside, with REMOVE_ABC_BUFFERS = 1). The setting whose count comes nearer 31,000 is kept.
+NUM_BUTTERFLIES is a parameter of ``loddon_ase`` and is set to 2, the most that four banks can feed. At the first synthesis both settings were synthesized and their logic cells counted (buffers and ties aside, with REMOVE_ABC_BUFFERS = 1): 42,729 with two units and 33,765 with one. One unit would come nearer the estimate of 31,000, but the specification accepts one only when trial synthesis runs over its ceiling of 62,000 cells, and one unit (about 5,355 cycles) cannot meet the target of 3,000 cycles per detection. We therefore keep two units. The bench measures 2,591 cycles per detection with them.
+
+Size
+~~~~
+
+The estimate of 31,000 cells assumed about 5,000 flip-flops. The RTL as written holds 8,695. About 3,200 of them are in the peak unit, chiefly the column ring and the two held columns of its window, about 1,500 in the interpolator, about 1,100 in the FFT unit, 684 at the bank pins and 576 in the record queue (counted by instance name in the final database of commit aaedc8d). With scan every flop becomes an ``sg13g2_sdfrbpq`` of about 64 um2, and the logic count rose from 42,729 at the first synthesis to 45,673 at sign-off as the RTL was completed. Both counts lie well inside the ceiling of 62,000.
 
 The sequencer zero-fills the grids after every core reset and at the end of every BIST run, 256 cycles a grid with its four banks written at once. A core reset can interrupt a channel-map access, so every core reset clears MAP_VALID and s_axis_tready stays low until software has loaded the map and written MAP_LOADED. BIST starts only when both snapshot buffers are empty, no snapshot is partly received and both grids have been scanned. s_axis_tready is held low from the request until the zero fill ends, and the run clears MAP_VALID.
 
@@ -143,7 +148,7 @@ Every crossing path is bounded by set_max_delay of at most 7.0 ns, with the hold
 Test
 ----
 
-Every flip-flop is a scan flop except the first stage of each synchronizer. There are eight chains. Chains 0 to 6 are on clk_core and chain 7 on clk_reg, so no chain mixes clocks and no lockup latch is needed. The seven core chains are balanced within 10% of each other. Their length is set from the flop count of the first netlist (about 5,000 core flops are expected, so about 720 a chain). Scan is inserted after synthesis, and scan_out is tied to 0 in the RTL.
+Every flip-flop is a scan flop except the first stage of each synchronizer. There are eight chains. Chains 0 to 6 are on clk_core and chain 7 on clk_reg, so no chain mixes clocks and no lockup latch is needed. The seven core chains are balanced within 10% of each other. Their length is set from the flop count of the netlist, about 1,200 flops a chain for the roughly 8,500 flops on clk_core. Scan is inserted after synthesis, and scan_out is tied to 0 in the RTL.
 
 Clock gates are ``sg13g2_slgcp_1`` behind ``ase_clock_gate``, and scan_en drives their test enable. We gate registers with large enables where that saves power.
 
@@ -152,39 +157,49 @@ BIST is started from COMMAND.BIST_START while the engine is stopped (see the sta
 Floorplan
 ---------
 
-The outline is 4:1, set by the row of blocks the block sits in. The core is sized from synthesis:
+The outline is 4:1, set by the row of blocks the block sits in. It was sized at RTL freeze from the synthesized cell area and is now fixed, so a later netlist changes only the utilization. The sizing rule is
 
 .. code-block:: text
 
-   core area = (standard-cell area at synthesis + 0.897 mm2) / 0.52
+   core area = (standard-cell area + macro area) / 0.52
 
-With 0.50 mm2 of cells (estimate) the core is 2.69 mm2. A die of 4H x H with the core inset by 10 um gives (4H - 20)(H - 20) = 2.69 mm2, so H = 832 um. The first cut is a die of 3,328 x 832 um and a core of 3,308 x 812 um. These figures are a first cut, fixed at RTL freeze.
+At freeze the netlist gave 829,335 um2 of cells and the macros 897,237 um2, so the core needs 3.320 mm2. A die of 4H x H with the core inset by 10 um gives (4H - 20)(H - 20) = 3.320 mm2, so H = 923.6 um. Rounded up to whole rows of 3.78 um and to pairs of 0.48 um sites, this gives the frozen figures:
 
-At RTL freeze the synthesized cell area gave a die of 3,709.28 x 927.20 um and a core of 3,688.80 x 903.42 um (rows aligned), at 52% starting utilization. The supply taps lie at x = 370.93, 1,112.78, 1,854.64, 2,596.50 and 3,338.35 um and y = 463.60 um, with each rail's pin 7.6 um (9.84 um at the centre tap) to one side, as :doc:`integration` lists.
+============================ =======================================================
+item                         frozen value
+============================ =======================================================
+die                          3,709.28 x 927.20 um (3.439 mm2)
+core requested               3,689.28 x 907.20 um at an inset of 10 um
+core as built                3,688.80 x 903.42 um from (10.08, 11.34), 239 rows
+supply taps, x               370.93, 1,112.78, 1,854.64, 2,596.50 and 3,338.35 um
+supply taps, y               463.60 um
+============================ =======================================================
+
+The rows snap the requested core to the site grid, which is why the built core is one row short of the requested one. The floorplan stage prints the utilization that the netlist gives on this core (51.6% at freeze). Each rail's tap pin lies 7.6 um (9.84 um at the centre tap) to one side of the tap position, as :doc:`integration` lists.
 
 The 52% is the utilization at the floorplan, macros included. Scan, the clock tree and repair then add 25 to 35% of the cell area, which brings the placed figure to about 57 to 59%. Later figures are reported and not held to 52%.
 
 Macro placement
 ~~~~~~~~~~~~~~~
 
-Coordinates are in the core, in um.
+Coordinates are in the built core, in um, from the floorplan stage.
 
-============================ ============================= ============== ================
-object                        x                             y              orientation
-============================ ============================= ============== ================
-grid 0, banks 0 to 3          108, 851, 1754, 2497          675 to 812     R0, pins south
-grid 1, banks 0 to 3          108, 851, 1754, 2497          0 to 137       MX, pins north
-channel map                   881 to 1118                   496 to 615     R0, pins south
-snapshot buffer 0             1137 to 1554                  496 to 615     R0, pins south
-snapshot buffer 1             1754 to 2171                  496 to 615     R0, pins south
-============================ ============================= ============== ================
+==================== ================================= ================ ==============
+object               x                                 y                orientation
+==================== ================================= ================ ==============
+grid 0, banks 0 to 3 299.12, 1042.16, 1945.04, 2687.60 766.45 to 903.42 R0, pins south
+grid 1, banks 0 to 3 299.12, 1042.16, 1945.04, 2687.60 0 to 136.97      MX, pins north
+channel map          1071.30 to 1308.10                587.67 to 706.45 R0, pins south
+snapshot buffer 0    1328.10 to 1744.74                587.67 to 706.45 R0, pins south
+snapshot buffer 1    1944.90 to 2361.54                587.67 to 706.45 R0, pins south
+==================== ================================= ================ ==============
 
-The banks are 40 um apart except at the centre gap (x 1554 to 1754), and each row leaves 108 um at either end. The 60 um channel under grid 0 carries the pins of banks 1 and 2 around the snapshot row.
+The banks are 40 um apart except at the centre gap (x 1744.99 to 1945.04), and each row leaves about 299 um at either end. The 60 um channel under grid 0 carries the pins of banks 1 and 2 around the snapshot row.
 
 Centre column and spine
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The centre column (x 1554 to 1754) is free of macros from the north edge to the south edge. It carries the input nets, the clk_core trunk and the output and register nets. The logic lies in the spine between the two grid rows:
+The centre column (core x 1745 to 1945) is free of macros from the north edge to the south edge. It carries the input nets, the clk_core trunk and the output and register nets. The logic lies in the spine between the two grid rows:
 
 - the butterflies and the crossbar at the centre of the spine, below the snapshot row,
 - the peak unit, interpolator and record queue between the crossbar and the south centre gap,
@@ -215,7 +230,7 @@ Supply enters only at five taps per rail, where the chip's TopMetal2 straps cros
 
    x_i = (2i + 1) W / 10,   i = 0 to 4,   W = die width
 
-which is 333, 998, 1664, 2330 and 2995 um for the first cut. Each tap is a TopMetal1 pin, and these are the block's only supply pins. The block routes on Metal1 to TopMetal1 and leaves TopMetal2 to the chip.
+which is 370.93, 1,112.78, 1,854.64, 2,596.50 and 3,338.35 um for the frozen outline. Each tap is a TopMetal1 pin, and these are the block's only supply pins. The block routes on Metal1 to TopMetal1 and leaves TopMetal2 to the chip.
 
 The grid has these layers:
 
@@ -297,7 +312,7 @@ Synthesis runs in OpenROAD-flow-scripts. The later stages are our own Tcl script
 - routing,
 - ECO and finishing.
 
-Python scripts do the analysis. The sign-off configuration is ``signoff/loddon_ase.toml``, which includes the locked ``signoff/loddon_ase.limits.toml`` and names the modes func and shift. The whole run is ``signoff run signoff/loddon_ase.toml``. CI runs ``signoff run --only lock,design,bench`` and ``signoff run --early`` on the placed database, and the flow through global placement.
+Python scripts do the analysis. The sign-off configuration is ``signoff/loddon_ase.toml``, which includes the specification's limits in ``signoff/loddon_ase.limits.toml`` and names the modes func and shift. The whole run is ``signoff run signoff/loddon_ase.toml``. CI runs ``signoff run --only lock,design,bench`` and ``signoff run --early`` on the placed database, and the flow through global placement.
 
 Our own scripts cover what the command does not measure:
 

@@ -412,3 +412,32 @@ The own checks on the same database passed: scan shift 8 of 8 chains, 11 of
 11 control outputs known after reset, supply EM 95.5% and clock-trunk EM
 33.8% of their limits, IR with one grid's FFT 0.53%, loop 7 edges. Each
 planted fault of ``make check-faults`` failed its check.
+
+Antenna margin
+--------------
+
+Round 6 named seven pins from the GDS of an earlier commit, which a clean
+run cannot rely on, since every route moves which nets come near the limit.
+The round now finds its diode sites by query on the database that it loads.
+OpenROAD's own antenna check reads the SRAM input nets well inside the
+limit (on B_ADDR[0] of grid 0 bank 2, the worst site of the withdrawn probe,
+a cumulative ratio of 171.7 against 200 on Metal4), so its repair never
+touches them. Two ways of asking it for margin were tried first, on
+databases of commit aaedc8d:
+
+* ``repair_antennas -ratio_margin 30`` on the routed round-6 database:
+  ``[INFO GRT-0012] Found 0 antenna violations.`` No diode was added, so the
+  margin does not reach the cumulative ratio that marks these nets.
+* The same repair on the guides of round 6's incremental global route
+  inserted 62 diodes and then stopped with ``[ERROR GRT-0183] Net net5025:
+  heap underflow during 3D maze routing.``
+
+The rule in the committed round therefore works on the nets themselves.
+Every SRAM input whose net spans 150 um or more (half perimeter of its
+pins) gets an sg13g2_antennanp at the pin, one for each net and macro,
+unless a diode already stands within 20 um. The nets that the probe had
+marked spanned 190 to 228 um. On the round-5 database of commit aaedc8d the
+rule placed 311 diodes; legalization, with every other cell locked, moved 15
+cells, and the sizing of the round came out as before (+0.251 ns on round
+5's extraction). The route and its result are part of the clean run. The
+judge of antennas stays sign-off's antenna check, which runs the kit's deck.

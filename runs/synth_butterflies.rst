@@ -31,7 +31,7 @@ floorplan stage sizes the core from it. The area in the runs table adds the
      - 644,263
      - 3477.12 x 854.28
 
-Both counts lie under the locked ceiling of 62,000 cells. The plan keeps the setting
+Both counts lie under the specification's ceiling of 62,000 cells. The plan keeps the setting
 whose count comes nearer the planned 31,000, which is one butterfly unit (2,765 over,
 against 11,729 over with two). With one unit the throughput target becomes 5,600
 cycles per detection.
@@ -48,8 +48,8 @@ Decision
 
 We keep two butterfly units. The plan's rule picks one, but the specification
 plans two and accepts one only when trial synthesis runs over, and the count at
-two units (42,729) lies well inside the locked ceiling of 62,000. The locked
-throughput goal is 3,000 cycles per detection, which one unit (5,141 FFT cycles
+two units (42,729) lies well inside the specification's ceiling of 62,000. The specification's
+throughput target is 3,000 cycles per detection, which one unit (5,141 FFT cycles
 alone) cannot meet, while two give 2,591 in the bench's workload run. The
 difference between the plan's rule and this choice is listed in the design
 review table under R13.
