@@ -1,7 +1,9 @@
 Loddon-ASE integration notes
 ============================
 
-Loddon-ASE (``loddon_ase``) is the azimuth-elevation angle spectrum engine of the imaging-radar processor. It sits in a row of blocks between the range-Doppler processor to the north and the point-cloud post-processor to the south. Snapshots come in on the north edge, and detection records and the register port leave on the south edge. These notes give what chip integration needs to place, feed, clock and time the block. The ports and registers themselves are specified in :doc:`interface`.
+Loddon-ASE (``loddon_ase``) is the azimuth-elevation angle spectrum engine of the imaging-radar processor. It sits in a row of blocks between the range-Doppler processor to the north and the point-cloud post-processor to the south. Snapshots come in on the north edge, and detection records and the register port leave on the south edge. These notes give what chip integration needs to place, feed, clock, reset and test the block. The ports and registers themselves are specified in *Loddon-ASE interface*.
+
+The pin, tap, clock and scan tables below are generated from the layout of one build by ``scripts/integration_tables.py``, which reads the build folder, the sign-off output and our own check results of that build. Each table names the commit of its build. The command that made them is on the first line of the generated file, and they are regenerated for every new build.
 
 Outline and layers
 ------------------
@@ -13,20 +15,14 @@ The block routes signals and supplies on Metal1 to TopMetal1. TopMetal2 over the
 Pins
 ----
 
-Signal pins sit in the 200 um centre gap of each long edge (x 1,754.6 to 1,954.6 um in the die), between x 1,764.6 and 1,944.6 um, on Metal2 and Metal4. The order below runs west to east. It is fixed at RTL freeze, and the neighbours' pins should mirror it.
+The 61 north pins and the 163 south pins lie in the 200 um centre gap of their edge, 10 um clear of each end of the gap. The pin placer chose their order from the connectivity, so the bits of a bus are not adjacent. The positions are those of the abstract (LEF), and the neighbours' pins should mirror them.
 
-========== ================================================================================ ======
-edge       order, west to east                                                              count
-========== ================================================================================ ======
-north      s_axis_tdata[31:0], rst_core_n, clk_core, s_axis_tvalid, s_axis_tlast,           61
-           s_axis_tready, s_axis_tuser[23:0]
-south      m_det_data[63:0], m_det_valid, m_det_ready, test_mode, scan_en, scan_in[7:0],    163
-           scan_out[7:0], clk_reg, rst_reg_n, reg_req, reg_we, reg_ack, reg_addr[9:0],
-           reg_wdata[31:0], reg_rdata[31:0]
-========== ================================================================================ ======
+.. include:: integration_tables.rst
+   :start-after: .. begin pins
+   :end-before: .. end pins
 
 Supply taps
-~~~~~~~~~~~
+-----------
 
 Supply enters only through five taps per rail, placed where the chip's TopMetal2 straps cross the block. Tap i (i = 0 to 4) is centred at mid-height and at
 
@@ -34,49 +30,114 @@ Supply enters only through five taps per rail, placed where the chip's TopMetal2
 
    x_i = (2i + 1) W / 10,   W = die width
 
-which is 370.93, 1,112.78, 1,854.64, 2,596.50 and 3,338.35 um for the frozen outline. At each tap the block has one VDD and one VSS pin on TopMetal1, square, at y = 463.60 um. They are the block's only supply pins.
+which is 370.93, 1,112.78, 1,854.64, 2,596.50 and 3,338.35 um for the frozen outline. Each tap is a VDD and a VSS pin on TopMetal1, square and as wide as the tap strap below it. The centre pair is 1.4 times as wide as the others. These ten pins are the block's only supply pins.
 
-===== ============ ============ ===========
-tap   VDD x (um)   VSS x (um)   pin size
-===== ============ ============ ===========
-0     363.33       378.53       11.2 um
-1     1,105.18     1,120.38     11.2 um
-2     1,844.80     1,864.48     15.68 um
-3     2,588.90     2,604.10     11.2 um
-4     3,330.75     3,345.95     11.2 um
-===== ============ ============ ===========
+.. include:: integration_tables.rst
+   :start-after: .. begin taps
+   :end-before: .. end taps
 
-The centre tap carries about 1.4 times an even fifth of the block's current, about 23 mA per rail at the peak workload (estimate, from a first power estimate of 100 mW). The chip's vias from TopMetal2 onto each tap pin must carry that tap's current within the chip's own derated limits. At 1.25 times the workload and 70% of half the LEF limit of TopVia2, the centre tap needs at least 9 cuts per rail (29 mA against 3.5 mA a cut, an estimate).
+The chip's TopMetal2 straps must land on all ten pins, each with at least the TopVia2 cuts in the table. The count follows the rule that the block's own straps and vias were held to (see Electromigration below), and every pin has room for several times as many, so we recommend filling the pin with cuts.
+
+The split of current between the taps assumes that the chip holds the five taps of a rail at one voltage. A chip grid that feeds some taps through more resistance than others moves current to the stiffer taps. The cut counts should therefore be checked against the tap currents of the chip's own IR analysis.
+
+Power integrity
+---------------
 
 IR drop
 ~~~~~~~
 
 The block holds its static drop within 2% of the supply per rail at 1.25 times its peak-workload power, measured from its own tap pins. That is 1.6% (19.2 mV at 1.2 V) at the workload. The drop in the chip's grid up to the tap pins adds to the block's own, so the block's 2% is its share of the chip's budget. The chip must hold its drop at the taps within its total budget less 2%.
 
-Clocks and resets
------------------
+Electromigration
+~~~~~~~~~~~~~~~~
+
+The part is qualified to AEC-Q100 grade 1 for a 15-year mission at 125 C junction. For that profile the specification sets the current limit at half the DC current density that the kit's technology LEF gives (DCCURRENTDENSITY). *Electromigration derating* gives the inputs and the limits by layer. The block was checked against these rules:
+
+- Every supply strap and via stays within 70% of the derated limit at 1.25 times the peak-workload current.
+- Every clock-trunk net stays within the derated limit on its average current.
+
+In the build of commit aaedc8d the worst supply layer reached 95.5% of its limit and the worst trunk net 33.8%.
+
+The chip's grid serves the same part and mission, so its straps and vias must be held to the derated limit at least. This includes the TopVia2 cuts onto the tap pins, whose counts in the tap table follow the block's own supply rule.
+
+Clocks
+------
 
 ========= ========== ========== ==================================================
-clock     func       shift      source
+clock     function   shift      source
 ========= ========== ========== ==================================================
 clk_core  140 MHz    20 MHz     shared with the north and south neighbours' port logic
 clk_reg   50 MHz     20 MHz     the register master's clock
 ========= ========== ========== ==================================================
 
-clk_core and clk_reg are asynchronous to each other, and the block synchronizes every crossing itself. Neither clock needs a fixed phase to any other, except that clk_core must be balanced with the neighbours' port registers (see the budgets below).
+clk_core and clk_reg are asynchronous to each other, and the block synchronizes every crossing itself. Neither clock needs a fixed phase to any other, except that clk_core must be balanced with the neighbours' port registers.
 
-Each reset is active low, asserted asynchronously and released inside the block through a reset synchronizer on its own clock.
+The chip should balance clk_core at the block to the insertion delay in the table below, which is the mean arrival at the block's registers, because the port budgets count from that mean. The Liberty views carry a min_clock_tree_path and a max_clock_tree_path on each clock pin. They run from the earliest SRAM clock pin to the latest register, so neither is the figure to balance to.
 
-- rst_core_n must stay low for at least 3 clk_core cycles, and rst_reg_n for at least 3 clk_reg cycles.
-- The clock must run while its reset is released.
-- After a core reset the block stays not ready for 16 clk_core cycles more, zero-fills its grids and clears MAP_VALID. s_axis_tready stays low until software loads the channel map and writes MAP_LOADED.
-- A register reset alone returns the register file to its reset values, which clears CTRL.ENABLE in the core. The map, counters and record queue are kept.
-- The resets may be released in any order.
+The SRAM clock pins are clocked early by design, by the lead in the table, to give the SRAM read data its time to the capture registers. The skew column covers the registers only. Timing was signed off at every corner with these arrivals.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin clocks
+   :end-before: .. end clocks
+
+Resets
+------
+
+Each reset is active low, asserted asynchronously and released inside the block through a reset synchronizer on its own clock. The clock of the domain must run while its reset is released.
+
+========== ================== ===================================================================
+reset      minimum length     in reset
+========== ================== ===================================================================
+rst_core_n 3 clk_core cycles  core logic, record queue, counters, STATUS
+rst_reg_n  3 clk_reg cycles   register file, register port, the clk_reg side of the crossings
+========== ================== ===================================================================
+
+What each reset does alone and together is specified in *Loddon-ASE interface*, section "Resets". The resets may be released in any order. At start-up software brings the block up in this order:
+
+1. Start both clocks, hold both resets low for at least their minimum length and release them.
+2. Write the channel map (MAP[k] for the 192 channels). Accesses to the core wait while the core is in reset and are then carried out, so software need not poll.
+3. Write COMMAND.MAP_LOADED, which sets STATUS.MAP_VALID.
+4. Write THRESHOLD and then CTRL.ENABLE = 1. s_axis_tready can rise from then on.
+
+Steps 2 and 3 must be repeated after every core reset, every BIST run and every use of scan, because each of them leaves the map undefined. After a core reset alone the register file keeps CTRL and THRESHOLD and sends them to the core again. A register reset alone keeps the map but clears CTRL.ENABLE, so step 4 must follow it.
+
+Modes and test
+--------------
+
+======== ========= ======= ======== ======= =====================================
+mode     test_mode scan_en clk_core clk_reg timed with
+======== ========= ======= ======== ======= =====================================
+function 0         0       140 MHz  50 MHz  the function-mode constraints (func)
+shift    1         1       20 MHz   20 MHz  the shift-mode constraints (shift)
+======== ========= ======= ======== ======= =====================================
+
+test_mode and scan_en are static within a mode and are timed as such. With test_mode = 1 the SRAM enables are held at 0, so no macro is accessed while scan data shifts. The clock gates are open while scan_en = 1, and the reset synchronizers are bypassed so that the tester drives both resets directly.
+
+Scan chains
+~~~~~~~~~~~
+
+There are eight chains, scan_in[i] to scan_out[i]. No chain mixes clocks, so no lockup latch is needed. Every flip-flop is on a chain except the first stage of each synchronizer. After scan use, both resets must be applied and the map loaded again.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin chains
+   :end-before: .. end chains
+
+BIST
+~~~~
+
+The SRAM BIST is started from the register port in function mode, not from test pins. It tests all 11 macros through their BIST ports with a March C- algorithm. The sequence is:
+
+1. Write COMMAND.BIST_START. The core stops accepting snapshots at the next snapshot boundary, processes every snapshot already accepted and then starts the run. Once a snapshot being received has ended, s_axis_tready stays 0 until the zero fill ends.
+2. The run takes about 2,600 clk_core cycles, and the zero fill of both grids at most 512 more. STATUS.BIST_RUNNING is 1 from the request until the zero fill ends.
+3. Read STATUS. BIST_DONE is 1, BIST_FAIL is 1 if any macro failed, and BIST_FAIL_MACRO[26:16] has one bit for each macro.
+4. Load the map and write MAP_LOADED, because the run destroys the map and the snapshot buffers.
+
+The bits of STATUS and the rules for accesses that meet a BIST run are in *Loddon-ASE interface*, sections "Register map", "Accesses that meet" and "BIST".
 
 Timing at the boundary
 ----------------------
 
-The budgets count from the mean clock arrival at the block's port registers. The chip should balance clk_core at the block's port registers against the neighbours' registers, using the insertion delay in the block's Liberty view.
+The budgets count from the mean clock arrival at the block's registers, which is the insertion delay of the clock table at each corner.
 
 .. list-table::
    :header-rows: 1
@@ -96,6 +157,9 @@ The budgets count from the mean clock arrival at the block's port registers. The
    * - reg_ack, reg_rdata
      - output delay 10 ns on clk_reg
      - wire and capture setup take at most 10 ns
+   * - scan_in, scan_out
+     - as the other ports of the chain's clock in function mode, 20 ns in shift
+     - scan_out[i] is driven by the last flop of chain i
    * - every input
      - driver sg13g2_buf_4
      - drive at least as strong as sg13g2_buf_4
@@ -105,33 +169,25 @@ The budgets count from the mean clock arrival at the block's port registers. The
 
 Every output is driven straight from a register, and no combinational path runs from an input to an output. Hold at the ports is timed at the slow and fast corners with 50 ps of uncertainty.
 
-Test
-----
-
-The block has two modes. In function mode test_mode and scan_en are 0. In shift mode both are 1 and both clocks run at 20 MHz. test_mode and scan_en are static and are timed as such.
-
-- There are eight scan chains, scan_in[i] to scan_out[i]. Chains 0 to 6 are on clk_core and chain 7 on clk_reg, with no chain mixing clocks.
-- With test_mode = 1 the SRAM enables are held at 0, and the reset synchronizers are bypassed so that the tester drives both resets.
-- After scan use, both resets must be applied and the channel map loaded again.
-- The SRAM BIST is started from the register port (COMMAND.BIST_START), not from test pins. Its result is read from STATUS.
-
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout, and ``make views`` builds them all.
+The Makefile builds every view from a clean checkout. ``make handoff`` collects them with sign-off's reports in build/handoff, and refuses a database or GDS other than the one that the sign-off run judged.
 
-================ =================================================== ==================
-view             contents                                             target
-================ =================================================== ==================
-GDS              final layout                                         ``make gds``
-LEF              abstract with signal pins and the TopMetal1 taps     ``make lef``
-Liberty          slow, fast and typical, each written on its own      ``make lib``
-netlist          final gate-level Verilog                             ``make netlist``
-SPEF             extracted parasitics, one file per corner            ``make spef``
-SDC              constraints of the func and shift modes              ``make sdc``
-================ =================================================== ==================
+================ ========================================================================= ==================
+view             contents                                                                  target
+================ ========================================================================= ==================
+package          every view below, sign-off's timing, power, IR and EM reports, and an      ``make handoff``
+                 index
+GDS              final layout, Metal1 to TopMetal1                                         ``make gds``
+LEF              abstract with the signal pins, the ten supply pins and obstructions       ``make lef``
+Liberty          slow, typical and fast, each written in a session of its own corner       ``make lib``
+netlist          final gate-level Verilog without fill cells                               ``make netlist``
+SPEF             extracted parasitics, nominal, max RC and min RC                          ``make spef``
+SDC              function-mode constraints as the flow wrote them                          ``make sdc``
+================ ========================================================================= ==================
 
-Until the block is signed off, the views come from the best routed database, and the README says so.
+The constraints of each mode in the package source sign-off's helper for the mean clock arrival. The package also holds them as the timer held them at every sign-off corner, which any timer can read.
 
 What the block expects of its neighbours
 ----------------------------------------
@@ -150,4 +206,22 @@ South, the register master:
 
 - It drives the four-phase handshake on clk_reg and holds reg_we, reg_addr and reg_wdata until it sees reg_ack.
 - It must not time out early. A map access waits up to 200 clk_core cycles while a scatter reads the map, and longer while a BIST run is pending, which lasts until every accepted snapshot has been processed.
-- After every core reset and every BIST run it loads the channel map and writes MAP_LOADED.
+
+Not checked at block level
+--------------------------
+
+Sign-off covers function, timing in both modes at the slow, typical and fast corners, the power grid, static IR drop, the kit's main DRC rules, its antenna deck and LVS. These were not checked at block level and are left to the chip or remain open:
+
+- Fill and density. The block has no metal fill, and the kit's density rules were not run. Fill and density must be done at chip level over the block.
+- The kit's extra DRC rules. Sign-off leaves them out above 10,000 cells. A run of the kit's maximal deck on the final GDS of commit aaedc8d was stopped after 2 hours without a result.
+- Antenna beyond the kit's deck. The deck counts a driver that only a higher metal joins as protection. A stricter reading, with antenna diodes as the only protection, found three pins on two nets of the final GDS of commit aaedc8d over the ratio of 200 (216.6 at most, on B_ADDR[0] of grid 0 bank 2). That reading is no longer run. The last route now places a diode at every SRAM input whose net spans 150 um or more, and no other net has a margin beyond the deck's.
+- Crosstalk. The timer computes no coupling delay or noise, on signals or clocks.
+- Scan capture (test_mode = 1, scan_en = 0) is not a timed mode of its own. Its paths are timed in function mode at 140 MHz, except those through test_mode, which only the shift mode times.
+- Electromigration on signal nets other than the clock trunks. The trunk rule uses the specification's factor of 0.5, which does not cover the lower factors of 0.26 to 0.30 that measurements on aluminium with tungsten vias give (*Electromigration derating*, section "Derating factor").
+- The split of current between the taps under the chip's own grid, as noted under Supply taps.
+
+These are open at block level, though the block passed sign-off:
+
+- Hold at the fast corner is thin, +0.050 ns in the sign-off of commit aaedc8d, on a scan path from grid 0 bank 1 to an interpolator register.
+- The flow's own report counts antenna diodes as fanout and shows five clock pins over 8. Sign-off counts diodes as capacitance and passes.
+- Three RTL mutants survive the testbench, and no test at the ports can catch them with the kit's fault-free SRAM models. The twelve testbench runs take about 60 s together, above the 40 s that sign-off recommends.

@@ -219,7 +219,7 @@ south        m_det_*, clk_reg, rst_reg_n, reg_*, test_mode, scan_en,       163
 east, west   none
 ============ ============================================================= ======
 
-Signal pins lie in the centre gap of their edge, on Metal2 and Metal4. At a pitch of 0.96 um the 163 south pins take 157 um of the 200 um gap. The order along each edge is given in :doc:`integration`. The supply pins are described below.
+Signal pins lie in the centre gap of their edge, on Metal2. At a pitch of 0.96 um the 163 south pins take 157 um of the 200 um gap. The order along each edge is given in :doc:`integration`. The supply pins are described below.
 
 Power grid and electromigration
 -------------------------------
@@ -277,6 +277,25 @@ Clock tree
 ----------
 
 The clk_core pin is at the north centre. The trunk runs down the centre column to the middle of the spine and then east and west along the spine to the banks. Its buffers are placed by script, and its nets use a non-default rule of twice the minimum width and spacing. Below the trunk, clock tree synthesis builds the leaves in clusters of at most 8, the Liberty fanout limit. The SRAM clock pins take their early offset from taps on the trunk, ahead of the register leaves. clk_reg has a small tree of its own at the south centre.
+
+The measured tree of commit aaedc8d, with each pin's arrival taken midway between its early and late value and the SRAM clock pins kept apart from the registers, is:
+
+========= ======== =============== ============= ========================
+clock     corner   insertion (ns)  skew (ns)     SRAM pins early by (ns)
+========= ======== =============== ============= ========================
+clk_core  slow     2.086           0.677         0.900
+clk_core  typical  1.312           0.479         0.557
+clk_core  fast     0.881           0.361         0.368
+clk_reg   slow     0.914           0.050         none
+clk_reg   typical  0.566           0.025         none
+clk_reg   fast     0.370           0.017         none
+========= ======== =============== ============= ========================
+
+The skew is that of the register clock pins only. Sign-off counts it the same way, and its figure at slow (0.68 ns) is the one above. The designed SRAM offset is not part of it. With the SRAM pins counted the spread would be about 1.4 ns.
+
+The 0.68 ns at slow comes from the leaf trees, not from the trunk or the offset. Both ends lie in one tap tree (west tap 3). The latest registers are 28 in the interpolator behind a leaf repeater that the tree builder put on 381 fF of wire, where the next stage takes 0.57 ns against about 0.15 ns for a normal leaf stage. The earliest are registers that hang on a level-4 buffer of the same tree. Without the 1,990 registers behind the 73 long-leaf repeaters the spread is 0.45 ns, and the means of the tap and gated branches lie within 0.34 ns of each other. The worst setup path (butterfly 0, w_re_add[0] to imag_partial[26]) has 0.22 ns of skew against it at sign-off. Taken midway it is 0.005 ns, so nearly all of it is the 5% derate on a clock path of 2.1 ns, of which sign-off credits 0.075 ns back as common path. We keep the tree as it is, since setup was met with it at the sign-off of commit aaedc8d (+0.199 ns at slow).
+
+The figures come from ``scripts/clock_latency.tcl``, one corner per session, through ``scripts/integration_tables.py``.
 
 Budgets
 -------

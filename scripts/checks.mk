@@ -11,6 +11,10 @@ TYPICAL_SPEF ?= $(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef
 .PHONY: checks checks-ci check-scan check-xprop check-xprop-synth check-em-supply check-em-clock \
 	check-ir-rows check-loop check-faults
 
+# Each check keeps its console report in $(CHECKS)/NAME.log, which the
+# hand-off collects.
+logged = mkdir -p $(CHECKS); $(1) > $(CHECKS)/$(2).log 2>&1; status=$$?; cat $(CHECKS)/$(2).log; exit $$status
+
 # SIGNOFF RUN
 # The electromigration and IR scripts read what a full signoff run leaves in
 # SIGNOFF_OUT, so they follow it in make signoff.
@@ -21,28 +25,27 @@ checks-ci: check-loop check-xprop-synth
 
 # SCAN AND RESET
 check-scan:
-	$(PYTHON) scripts/scan_shift.py --odb $(FINAL_ODB) --chains $(SCAN_CHAINS) --work $(CHECKS)/scan
+	$(call logged,$(PYTHON) scripts/scan_shift.py --odb $(FINAL_ODB) --chains $(SCAN_CHAINS) --work $(CHECKS)/scan,scan)
 
 check-xprop:
-	$(PYTHON) scripts/xprop_reset.py --odb $(FINAL_ODB) --work $(CHECKS)/xprop
+	$(call logged,$(PYTHON) scripts/xprop_reset.py --odb $(FINAL_ODB) --work $(CHECKS)/xprop,xprop)
 
 check-xprop-synth:
-	$(PYTHON) scripts/xprop_reset.py --netlist $(SYNTH_NETLIST) --work $(CHECKS)/xprop_synth
+	$(call logged,$(PYTHON) scripts/xprop_reset.py --netlist $(SYNTH_NETLIST) --work $(CHECKS)/xprop_synth,xprop_synth)
 
 # POWER INTEGRITY
 check-em-supply:
-	$(PYTHON) scripts/em_supply.py --odb $(FINAL_ODB) --ir $(SIGNOFF_OUT)/ir --work $(CHECKS)/em_supply
+	$(call logged,$(PYTHON) scripts/em_supply.py --odb $(FINAL_ODB) --ir $(SIGNOFF_OUT)/ir --work $(CHECKS)/em_supply,em_supply)
 
 check-em-clock:
-	$(PYTHON) scripts/em_clock.py --odb $(FINAL_ODB) --spef $(SLOW_SPEF) --work $(CHECKS)/em_clock
+	$(call logged,$(PYTHON) scripts/em_clock.py --odb $(FINAL_ODB) --spef $(SLOW_SPEF) --work $(CHECKS)/em_clock,em_clock)
 
 check-ir-rows:
-	$(PYTHON) scripts/ir_fft_rows.py --odb $(FINAL_ODB) --activity $(SIGNOFF_OUT)/activity/activity.tcl \
-		--spef $(TYPICAL_SPEF) --work $(CHECKS)/ir_rows
+	$(call logged,$(PYTHON) scripts/ir_fft_rows.py --odb $(FINAL_ODB) --activity $(SIGNOFF_OUT)/activity/activity.tcl --spef $(TYPICAL_SPEF) --work $(CHECKS)/ir_rows,ir_rows)
 
 # BUTTERFLY LOOP
 check-loop:
-	$(PYTHON) scripts/loop_latency.py --work $(CHECKS)/loop
+	$(call logged,$(PYTHON) scripts/loop_latency.py --work $(CHECKS)/loop,loop)
 
 # PLANTED FAULTS
 # Each check must fail on its fault with its own verdict, not with a crash.
