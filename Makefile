@@ -105,3 +105,17 @@ signoff: layout
 	signoff run signoff/loddon_ase.toml --record -j $(NUM_CORES) || status=1; \
 	$(MAKE) --no-print-directory BUILD=$(BUILD) checks || status=1; \
 	exit $$status
+
+# DRC WITH THE KIT'S EXTRA RULES
+# Sign-off leaves the extra rules out above 10,000 cells. This run includes
+# them, in a configuration written from the sign-off one, and takes about
+# 95 minutes on this block.
+.PHONY: drc-extra
+drc-extra:
+	mkdir -p build/signoff_extra
+	sed -e 's/^extra_rules = false/extra_rules = true/' -e 's/^design = "design.json"/&\npatience = 8/' \
+	  signoff/loddon_ase.toml > build/signoff_extra/loddon_ase_extra_drc.toml
+	grep -q '^extra_rules = true' build/signoff_extra/loddon_ase_extra_drc.toml
+	signoff run build/signoff_extra/loddon_ase_extra_drc.toml --only drc -D build=$(BUILD) \
+	  --out build/signoff_extra/out -j $(NUM_CORES)
+

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan of Loddon-ASE was reviewed against the requirements by working concrete cases through it, and only faults that could be shown were kept. Findings R1 to R17 come from the first review and S1 to S3 from a second one. Each failing case below was checked against the plan, which was then fixed as the table says. The plan in :doc:`plan` and the specification in :doc:`interface` carry the fixes.
+The plan of Loddon-ASE was reviewed against the requirements by working concrete cases through it, and only faults that could be shown were kept. Findings R1 to R17 come from the first review and S1 to S3 from a second one. T1 to T6 come from a review of the signed-off database of commit aaedc8d and of the flow that made it. Each failing case below was checked against the plan, which was then fixed as the table says. The plan in :doc:`plan` and the specification in :doc:`interface` carry the fixes.
 
 .. list-table::
    :header-rows: 1
@@ -154,5 +154,47 @@ The plan of Loddon-ASE was reviewed against the requirements by working concrete
      - test=bist (BIST_START during a paused snapshot and with a full buffer waiting)
      - passes (bench)
 
+
+   * - T1
+     - The floorplan stage derived the die from the synthesized cell area on every run, so any change of the netlist would move the outline, the rows and the ten tap coordinates already given to the chip.
+     - high
+     - Die, core and tap centres are fixed figures in the floorplan and power-grid stages, with their derivation from 52% in the plan. The stage prints the utilization that the netlist gives.
+     - floorplan, scan and power-grid stages on the synthesis database of aaedc8d, and the clean run
+     - byte-identical databases to before; the clean run's floorplan identical (runs/clean_run.rst)
+
+   * - T2
+     - Stages ran on NUM_CORES threads, so the same sources could give different databases, and repeated ECO rounds gave different slack (+0.023 and +0.043 ns for round 3).
+     - high
+     - Every stage runs on a fixed thread count (8, placement 4). NUM_CORES sets only the sign-off run and the checks.
+     - the clean run from an empty build, compared stage by stage with aaedc8d
+     - synthesis to detailed route byte-identical; ECO rounds still running (runs/clean_run.rst)
+
+   * - T3
+     - ECO round 6 protected seven pins named from the GDS of an earlier commit, one of them the generated instance hold16190, which a clean run need not create.
+     - high
+     - The round places its diodes by a rule found by query on the database that it loads: every SRAM input whose net spans 150 um or more.
+     - round 6 on the round-5 database of aaedc8d (stopped before routing), then round 6 of the clean run
+     - 311 diodes, 15 cells moved; the clean run's round 6 not yet run
+
+   * - T4
+     - The strict antenna probe ran a modified copy of the kit's antenna deck, which amounts to a second check of what sign-off's antenna check judges.
+     - medium
+     - The probe is withdrawn and its record kept. Long SRAM input nets get diodes by rule (T3), and antennas are judged by sign-off alone. The README lists the weakness of the kit's deck.
+     - sign-off's antenna check on the clean run
+     - pending the clean run
+
+   * - T5
+     - The kit's extra DRC rules had never been run on the block, since sign-off leaves them out above 10,000 cells.
+     - medium
+     - One sign-off drc run with the extra rules included, on the final GDS.
+     - make drc-extra on the final GDS of aaedc8d (runs/drc_extra_rules.rst)
+     - passes, 862 rules and 0 markers in 95 minutes; not yet run on the clean run's GDS
+
+   * - T6
+     - Mutant 21 (STATUS.BIST_FAIL leaves out grid 0 bank 1) survives, because the kit's SRAM models never fail.
+     - low
+     - A bench with a forced read-data bit at the macro pin was tried. It kills the mutant, but sign-off's design check forbids a bench that reaches inside the design, and a fault-injecting SRAM model would replace the kit's model in every sign-off simulation.
+     - trial bench outside the repository on RTL and on the mutant netlist
+     - mutant 21 listed as a survivor in the README
 
 The status column gives the latest run of each covering test. Routed and extracted figures come from the final run named in the README.

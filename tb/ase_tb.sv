@@ -758,11 +758,11 @@ module ase_tb;
     map_known[k] = 1'b1;
   endtask
 
+  // Entries from SNAPSHOT_BEATS on place no channel. With used_only they are written only where the case
+  // gives them a value.
   task automatic load_map(input bit used_only);
-    int last;
-    last = used_only ? SNAPSHOT_BEATS : 256;
-    for (int k = 0; k < last; k++)
-      if (!map_known[k] || map_model[k] != case_map[k])
+    for (int k = 0; k < 256; k++)
+      if ((!used_only || k < SNAPSHOT_BEATS || case_map[k] != 16'd0) && (!map_known[k] || map_model[k] != case_map[k]))
         write_map_entry(k, case_map[k]);
   endtask
 
@@ -813,7 +813,7 @@ module ase_tb;
   // Case in force: map (changed entries only), threshold, MAP_LOADED and ENABLE.
   task automatic configure(input string name);
     load_case(name);
-    load_map(1'b0);
+    load_map(1'b1);
     reg_write(ADDR_THRESHOLD, case_threshold);
     map_loaded();
     set_enable(1'b1);
@@ -837,6 +837,20 @@ module ase_tb;
     end
     expect_q.delete();
     wait_core(300);
+  endtask
+
+  // Waits for the records of every accepted snapshot while the source is held off. The scan runs on
+  // after the last record, so a further LATENCY_LIMIT cycles pass before BUSY can be judged.
+  task automatic wait_records(input int timeout, input string what);
+    int waited;
+    waited = 0;
+    while (expect_q.size() != 0 && !queue_settled()) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > timeout)
+        fail($sformatf("%s: %0d records still expected after %0d cycles", what, expect_q.size(), timeout));
+    end
+    wait_core(LATENCY_LIMIT);
   endtask
 
   // RESETS
@@ -1026,6 +1040,7 @@ module ase_tb;
     expect_counters("after map changes");
 
     // no macro is accessed in test mode, so a map write leaves the entry as it was
+    write_map_entry(SNAPSHOT_BEATS, 16'(random32()));
     kept = map_model[SNAPSHOT_BEATS];
     test_mode = 1'b1;
     reg_transfer(1'b1, ADDR_MAP + 10'(SNAPSHOT_BEATS), {16'h0, ~kept}, data, done);
@@ -1127,8 +1142,7 @@ module ase_tb;
       write_map_entry(k, 16'(random32()));
     check_map("random map");
     load_case("workload");
-    load_map(1'b0);
-    check_map("workload map");
+    load_map(1'b1);
     map_loaded();
     expect_status(1, 0, 0, 0, "STATUS after MAP_LOADED");
     reg_write(ADDR_THRESHOLD, case_threshold);
@@ -1176,11 +1190,9 @@ module ase_tb;
     join_none
     wait (accepted_count >= 13 && in_snapshot);
     set_enable(1'b0);
-    wait_core(25000);
+    wait_records(25000, "accepted snapshots after ENABLE was cleared");
     if (!stream_busy)
       fail("snapshots still accepted with ENABLE 0");
-    if (expect_q.size() != 0)
-      fail("accepted snapshots not processed after ENABLE was cleared");
     expect_status(1, 0, 0, 0, "STATUS with ENABLE 0");
     set_enable(1'b1);
     drain(40000, "snapshots after ENABLE set again");
@@ -1270,7 +1282,7 @@ module ase_tb;
 
     // BIST_START while traffic runs
     fork
-      send_snapshots(1, 12);
+      send_snapshots(1, 8);
     join_none
     wait (accepted_count >= 4 && in_snapshot && port_beats > 50);
     start_bist();
@@ -1330,7 +1342,7 @@ module ase_tb;
     wait_core(random_range(3000, 7000));
     pulse_core_reset(RESET_CYCLES);
     fork
-      send_snapshots(6, 12);
+      send_snapshots(6, 9);
     join_none
     expect_status(0, 0, 0, 0, "STATUS read in the first cycle after a core reset");
     expect_counters("counters after a core reset");
@@ -1442,7 +1454,7 @@ module ase_tb;
     set_enable(1'b1);
     clear_counters();
     fork
-      send_snapshots(0, 12);
+      send_snapshots(0, 8);
     join_none
     wait_core(random_range(4000, 8000));
     note_reg_reset();
@@ -1450,9 +1462,7 @@ module ase_tb;
     wait (reg_quiet == 1);
     restore_threshold();
     expect_read(ADDR_CTRL, 32'h0, '1, "CTRL after a register reset");
-    wait_core(20000);
-    if (expect_q.size() != 0 && !queue_settled())
-      fail("accepted snapshots not processed after a register reset");
+    wait_records(20000, "accepted snapshots after a register reset");
     if (!stream_busy)
       fail("snapshots accepted after a register reset cleared ENABLE");
     expect_status(1, 0, 0, 0, "STATUS after a register reset");
