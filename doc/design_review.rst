@@ -174,7 +174,7 @@ The plan of Loddon-ASE was reviewed against the requirements by working concrete
      - high
      - The round places its diodes by a rule found by query on the database that it loads: every SRAM input whose net spans 150 um or more.
      - round 6 on the round-5 database of aaedc8d (stopped before routing), then round 6 of the clean run
-     - 311 diodes, 15 cells moved; the clean run's round 6 not yet run
+     - 311 diodes, 15 cells moved; a preview of the round with finish and sign-off passed (setup +0.191 ns); the clean run's round 6 not yet run
 
    * - T4
      - The strict antenna probe ran a modified copy of the kit's antenna deck, which amounts to a second check of what sign-off's antenna check judges.

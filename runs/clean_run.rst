@@ -39,6 +39,7 @@ placement           3 min      identical
 clock tree          6 min      identical; setup -0.038 ns, hold +0.096 ns
 global route        15 min     identical; setup -0.642 ns, TNS -27.24 ns
 detailed route      50 min     identical; 0 DRC markers, 0 antenna nets
+ECO round 1         75 min     identical; setup -1.102 ns, hold +0.023 ns
 =================== ========== ============================================
 
 Synthesis gave 45,673 logic cells and 8,695 flip-flops, as before. The
@@ -51,4 +52,56 @@ floorplan stage printed:
 The detailed route repeated the earlier one to the line: its log matches that
 of aaedc8d in every antenna, diode and violation count. So the routed
 database of aaedc8d was in fact made by the committed scripts at these thread
-counts, and the stages up to routing repeat exactly.
+counts, and the stages up to routing repeat exactly. ECO round 1, which
+extracts the routed database, repairs on the extraction and routes the whole
+block again, also came out byte-identical (274 long-wire buffers, 548
+instances changed, setup -1.102 ns and 26 slew or capacitance pins over on
+its own extraction, as in eco_long_wires_round1).
+
+Preview of the last round
+-------------------------
+
+Rounds 2 to 5 have the same scripts as in aaedc8d, so the clean run is
+expected to reach the round-5 database of aaedc8d byte for byte. Only round 6
+has changed, so we ran it, finish, GDS and a full ``signoff run`` on a copy of
+that round-5 database while the clean run went on (same scripts, 8 threads;
+outside the build folder, not recorded):
+
+========================== ====================== ======================
+figure                     aaedc8d sign-off       preview of round 6
+========================== ====================== ======================
+diodes at SRAM inputs      7 (named pins)         311 (by net span)
+setup slow / typ / fast    +0.199 / +1.817 /      +0.191 / +1.780 /
+                           +2.623 ns              +2.600 ns
+setup, shift, slow         +2.958 ns              +2.922 ns
+hold slow / typ / fast     +0.154 / +0.098 /      +0.160 / +0.104 /
+                           +0.050 ns              +0.057 ns
+power                      106.3 mW               107.7 mW
+IR drop                    0.31%                  0.32%
+clk_core skew, slow        0.68 ns                0.70 ns
+register clock-pin slew    123.5 ps               125.1 ps
+utilization                60.0%                  60.1%
+DRC, LVS, antenna          pass                   pass
+========================== ====================== ======================
+
+The preview passed 30 checks and failed one, record, on two figures that the
+shorter bench moved (bench_steady_from_ns 151,860 against 167,860 recorded,
+and bench_steady_to_ns). The clean run's ``signoff run --record`` writes the
+new figures, so this is not a miss of the design. The round's own log:
+
+.. code-block:: text
+
+   ECO round 6: 311 antenna diodes at SRAM inputs whose nets span 150.0 um or more
+   ECO round 6: 342 instances resized or new, 15 instances moved
+   [INFO ANT-0002] Found 9 net violations.
+   [INFO GRT-0015] Inserted 19 diodes.
+   [INFO ANT-0002] Found 0 net violations.
+   slow   setup    0.191 ns  hold    0.160 ns  setup tns      0.000 ns
+   fast   setup    2.510 ns  hold    0.057 ns  setup tns      0.000 ns
+
+Still to run
+------------
+
+Rounds 2 to 6, finishing, the Liberty views, the GDS, ``signoff run --record``
+and the own checks of the clean run itself. The run goes on from its saved
+databases with the same command.

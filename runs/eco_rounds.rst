@@ -396,7 +396,7 @@ Sign-off of the six-round run
 The finish stage, Liberty views and GDS followed run 2, then one full
 ``signoff run`` with ``--record`` on commit aaedc8d: SIGNOFF PASS, 30 checks
 passed; frozen, rebuilt, levels and record not applicable. Setup +0.199 /
-+1.817 / +2.623 ns at slow, typical and fast (shift mode +5.228 ns at slow);
++1.817 / +2.623 ns at slow, typical and fast (shift mode +2.958 ns at slow; an earlier version of this record gave +5.228, which no report of this run shows);
 hold +0.154 / +0.098 / +0.050 ns (both modes); no slew, capacitance or
 fanout pin over at any corner (worst slew at slow A_DIN[11] of snapshot
 buffer 1, 0.515 ns against 0.595 ns; worst capacitance at slow A_DOUT[11] of
@@ -439,5 +439,8 @@ unless a diode already stands within 20 um. The nets that the probe had
 marked spanned 190 to 228 um. On the round-5 database of commit aaedc8d the
 rule placed 311 diodes; legalization, with every other cell locked, moved 15
 cells, and the sizing of the round came out as before (+0.251 ns on round
-5's extraction). The route and its result are part of the clean run. The
+5's extraction). A preview of the full round on that database routed clean
+after one antenna pass (19 diodes from the repair) and read setup +0.191 ns
+at slow and hold +0.057 ns at fast on its own extraction, and its sign-off
+passed every check but record (runs/clean_run.rst). The
 judge of antennas stays sign-off's antenna check, which runs the kit's deck.

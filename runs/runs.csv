@@ -55,3 +55,4 @@ eco_sizing_round5_run1,eco,0.137,0.00,0.056,0,0,1102673,eco_rounds.rst
 eco_sizing_round5_run2,eco,0.095,0.00,0.056,0,0,1102894,eco_rounds.rst
 eco_antenna_round6_run1,eco,0.175,0.00,0.052,0,0,1103141,eco_rounds.rst
 eco_antenna_round6_run2,eco,0.199,0.00,0.050,0,0,1103206,eco_rounds.rst
+drc_extra_rules_aaedc8d,drc,,,,,0,,drc_extra_rules.rst

@@ -7,7 +7,7 @@ Loddon-ASE is the azimuth-elevation angle spectrum engine of an automotive imagi
 
 The picture is the routed block of the final run (route_grt_light with the six-round ECO stage of commit aaedc8d; 3,709.28 x 927.20 um), with grid 0 along the north edge, grid 1 along the south edge, and the snapshot and map row below grid 0.
 
-**Status: not yet signed off.** The specification signs the block off when one `make signoff` from a clean checkout gives SIGNOFF PASS and the own checks pass. The database of commit aaedc8d gave SIGNOFF PASS (also with `--release`), but it was assembled over several sessions, so it does not meet that definition. The clean run started from an empty build at commit 69e7131 (runs/clean_run.rst). Its stages from synthesis to the routed database came out byte-identical to those of aaedc8d; the six ECO rounds, finishing, sign-off and the own checks are still to run. Until they have, the figures below are those of aaedc8d and signoff/pending is empty, because no sign-off run of the clean build has failed yet. The RTL is frozen at commit 14e2fb6, and the outline, core and supply taps are fixed figures (doc/plan.rst, section "Floorplan").
+**Status: not yet signed off.** The specification signs the block off when one `make signoff` from a clean checkout gives SIGNOFF PASS and the own checks pass. The database of commit aaedc8d gave SIGNOFF PASS (also with `--release`), but it was assembled over several sessions, so it does not meet that definition. The clean run started from an empty build at commit 69e7131 (runs/clean_run.rst). Its stages from synthesis to the first ECO round came out byte-identical to those of aaedc8d; ECO rounds 2 to 6, finishing, sign-off and the own checks are still to run. Only round 6 has changed since aaedc8d (its diodes are now placed by rule), and a preview of it on the round-5 database of aaedc8d passed every sign-off check but record, whose two bench figures moved with the shorter bench (setup +0.191 ns, hold +0.057 ns; runs/clean_run.rst). Until they have, the figures below are those of aaedc8d and signoff/pending is empty, because no sign-off run of the clean build has failed yet. The RTL is frozen at commit 14e2fb6, and the outline, core and supply taps are fixed figures (doc/plan.rst, section "Floorplan").
 
 Targets
 -------
@@ -17,7 +17,7 @@ Figures are from the sign-off of commit aaedc8d (RTL frozen at 14e2fb6): the rou
 | target | limit | measured | run | status |
 |---|---|---|---|---|
 | setup, slow 1.08 V 125 C, 5% OCV | >= 0 | +0.199 ns, TNS 0 | final sign-off | met |
-| setup, typical / fast; shift mode | >= 0 | +1.817 / +2.623 ns; +5.228 ns at slow | final sign-off | met |
+| setup, typical / fast; shift mode | >= 0 | +1.817 / +2.623 ns; +2.958 ns at slow (input rst_core_n to the BIST address registers) | final sign-off | met |
 | hold, slow / typical / fast | >= 0 | +0.154 / +0.098 / +0.050 ns (both modes) | final sign-off | met |
 | placed setup, slow, ideal clocks | within 5% (-0.36 ns) | -0.13 ns, TNS -0.40 ns | place_rebuild_lef_vias | met |
 | slew, capacitance | Liberty | no pin over at any corner; worst slew 0.515 of 0.595 ns (SRAM input), worst load 55.5 of 64 fF (SRAM output), both at slow | final sign-off | met |
