@@ -101,7 +101,7 @@ The plan of Loddon-ASE was reviewed against the requirements by working concrete
    * - R13
      - Default ABC settings on this kit give about one buffer per logic cell, so a raw cell count misleads the butterfly decision.
      - medium
-     - Logic cells are counted with REMOVE_ABC_BUFFERS = 1, buffers and ties aside, for both settings. The ceiling stays at twice the estimate. The counts were 42,729 with two units and 33,765 with one. The plan's rule picks the count nearer 31,000, which is one unit, but the specification accepts one unit only when synthesis runs over, two stay inside the 62,000 ceiling, and only two meet the specification's 3,000 cycles per detection, so two are kept.
+     - Logic cells are counted with REMOVE_ABC_BUFFERS = 1, buffers and ties aside, for both settings. The ceiling stays at twice the estimate. The counts were 42,729 with two units and 33,765 with one. The count nearer 31,000 is one unit, but the specification accepts one unit only when synthesis runs over, two stay inside the 62,000 ceiling, and only two meet the specification's 3,000 cycles per detection, so two are kept.
      - first synthesis record in runs/ with both counts
      - done (runs/synth_butterflies.rst)
 
@@ -145,7 +145,7 @@ The plan of Loddon-ASE was reviewed against the requirements by working concrete
      - medium
      - Static drop is also run with the activity of one FFT on grid 0 and then on grid 1, each against 1.6%, and the row straps are sized for it. Electromigration keeps the run average.
      - scripts/ir_fft_rows.py on the routed design
-     - passes on the routed design of the final run (0.52%)
+     - passes on the routed design of aaedc8d (0.53%)
 
    * - S3
      - The source sends 100 beats and pauses, and software starts BIST, which overwrites that snapshot buffer. The last 92 beats then complete a well-framed snapshot of march data, and false detections leave with a real range and Doppler tag.
@@ -167,14 +167,14 @@ The plan of Loddon-ASE was reviewed against the requirements by working concrete
      - high
      - Every stage runs on a fixed thread count (8, placement 4). NUM_CORES sets only the sign-off run and the checks.
      - the clean run from an empty build, compared stage by stage with aaedc8d
-     - synthesis to detailed route byte-identical; ECO rounds still running (runs/clean_run.rst)
+     - synthesis to ECO round 1 byte-identical; rounds 2 to 6 still to run (runs/clean_run.rst)
 
    * - T3
      - ECO round 6 protected seven pins named from the GDS of an earlier commit, one of them the generated instance hold16190, which a clean run need not create.
      - high
      - The round places its diodes by a rule found by query on the database that it loads: every SRAM input whose net spans 150 um or more.
      - round 6 on the round-5 database of aaedc8d (stopped before routing), then round 6 of the clean run
-     - 311 diodes, 15 cells moved; a preview of the round with finish and sign-off passed (setup +0.191 ns); the clean run's round 6 not yet run
+     - 311 diodes, 15 cells moved; a preview of the round with finish and sign-off passed every check but record, which failed on two bench figures that the shorter bench moved (setup +0.191 ns); the clean run's round 6 not yet run
 
    * - T4
      - The strict antenna probe ran a modified copy of the kit's antenna deck, which amounts to a second check of what sign-off's antenna check judges.
@@ -194,7 +194,7 @@ The plan of Loddon-ASE was reviewed against the requirements by working concrete
      - Mutant 21 (STATUS.BIST_FAIL leaves out grid 0 bank 1) survives, because the kit's SRAM models never fail.
      - low
      - A bench with a forced read-data bit at the macro pin was tried. It kills the mutant, but sign-off's design check forbids a bench that reaches inside the design, and a fault-injecting SRAM model would replace the kit's model in every sign-off simulation.
-     - trial bench outside the repository on RTL and on the mutant netlist
+     - a trial bench on RTL and on the mutant netlist, not kept and not recorded
      - mutant 21 listed as a survivor in the README
 
-The status column gives the latest run of each covering test. Routed and extracted figures come from the final run named in the README.
+The status column gives the latest run of each covering test. Routed and extracted figures come from the sign-off of commit aaedc8d unless the row names another run.

@@ -1,7 +1,7 @@
 Electromigration derating
 =========================
 
-Loddon-ASE goes into a part qualified to AEC-Q100 grade 1. The current limits that the kit gives in its technology LEF are rated for a shorter and cooler life than that part's mission, so we derate them before any strap, via or clock trunk is checked. This note gives the inputs of that derating and the rules that the electromigration scripts apply.
+Loddon-ASE goes into a part qualified to AEC-Q100 grade 1. The current limits that the kit gives in its technology LEF are rated for a shorter and cooler life than that part's mission, so we derate them before any strap, via or clock trunk is checked.
 
 Mission profile and kit rating
 ------------------------------
@@ -70,7 +70,7 @@ The reference documents give these values:
      - 0.92 eV
      - 1.0
 
-The SWEAT document's answers to questions add that the temperature-corrected wafer-level fit gives a slightly higher Ea of 0.98 eV.
+In its answers to questions, the SWEAT document gives a slightly higher Ea of 0.98 eV for the temperature-corrected wafer-level fit.
 
 Derating factor
 ~~~~~~~~~~~~~~~
@@ -95,7 +95,7 @@ Note that the measurements on aluminium lines with tungsten vias give 0.26 to 0.
 Limits by layer
 ---------------
 
-The supply target is 70% of the derated limit at 1.25 times the peak workload current. Sign-off reports segment currents at the workload, so the scripts compare them with the last column, 0.5 x 0.7 / 1.25 = 0.28 of the LEF value.
+The supply target is 70% of the derated limit at 1.25 times the peak workload current. At the workload current, which is what sign-off reports for each segment, the same target is the last column, 0.5 x 0.7 / 1.25 = 0.28 of the LEF value.
 
 =============== ============ =============== ======================= ========================
 layer           LEF limit    derated (x 0.5) supply, 1.25 x peak     supply, workload current
@@ -128,7 +128,7 @@ We compute the average current of a full-swing clock net as
 - VDD is 1.32 V, the highest supply of the corners, which costs 10% and removes any question of supply tolerance.
 - f is the clock frequency, 140 MHz for clk_core and 50 MHz for clk_reg.
 
-Each rising edge moves C_net * VDD into the net through every segment, and each falling edge moves the same charge back. Averaged over a period, the current in either direction is C_net * VDD * f. The signed average is zero, but we give no credit for the reversed half-cycle and hold C_net * VDD * f to the DC limit as if it flowed one way. The whole net's capacitance is applied to every segment, which overstates the current near the leaves and is exact at the driver.
+Each rising edge moves C_net * VDD into the net through every segment, and each falling edge moves the same charge back. Averaged over a period, the current in either direction is C_net * VDD * f. The signed average is zero, but we give no credit for the reversed half-cycle and hold C_net * VDD * f to the DC limit as if it flowed one way. The whole net's capacitance is applied to every segment. This overstates the current near the leaves and is exact at the driver.
 
 ``scripts/em_clock.py`` divides I_avg by each segment's drawn width, or by the cut count of each via, and compares the result with the derated limit of its layer. As an estimate, a trunk net of 1 pF carries 0.185 mA. On Metal4 at the non-default width of 0.4 um the derated limit is 0.4 mA, so such a net is at 46% of it.
 

@@ -8,7 +8,7 @@ The pin, tap, clock and scan tables below are generated from the layout of one b
 Outline and layers
 ------------------
 
-The outline is a rectangle of 3,709.28 x 927.20 um (4:1), fixed at RTL freeze. The core runs from (10.08, 11.34) to (3,698.88, 914.76) um, inset by about 10 um and aligned to the rows. The floorplan stage sizes it from the synthesized cell area at 52% starting utilization.
+The outline is a rectangle of 3,709.28 x 927.20 um (4:1), fixed at RTL freeze. The core runs from (10.08, 11.34) to (3,698.88, 914.76) um, inset by about 10 um and aligned to the rows. It was sized at RTL freeze for 52% starting utilization and is now a fixed figure.
 
 The block routes signals and supplies on Metal1 to TopMetal1. TopMetal2 over the block is left to the chip for its supply straps. The east and west edges carry no pins and may abut neighbouring blocks directly.
 
@@ -74,7 +74,7 @@ clk_core and clk_reg are asynchronous to each other, and the block synchronizes 
 
 The chip should balance clk_core at the block to the insertion delay in the table below, which is the mean arrival at the block's registers, because the port budgets count from that mean. The Liberty views carry a min_clock_tree_path and a max_clock_tree_path on each clock pin. They run from the earliest SRAM clock pin to the latest register, so neither is the figure to balance to.
 
-The SRAM clock pins are clocked early by design, by the lead in the table, to give the SRAM read data its time to the capture registers. The skew column covers the registers only. Timing was signed off at every corner with these arrivals.
+The SRAM clock pins are clocked early by design, by the offset in the table, to give the SRAM read data its time to the capture registers. The skew column covers the registers only. Timing was signed off at every corner with these arrivals.
 
 .. include:: integration_tables.rst
    :start-after: .. begin clocks
@@ -187,7 +187,7 @@ SPEF             extracted parasitics, nominal, max RC and min RC               
 SDC              function-mode constraints as the flow wrote them                          ``make sdc``
 ================ ========================================================================= ==================
 
-The constraints of each mode in the package source sign-off's helper for the mean clock arrival. The package also holds them as the timer held them at every sign-off corner, which any timer can read.
+The constraints of each mode in the package source sign-off's procedure for the mean clock arrival. The package also holds them as the timer held them at every sign-off corner, which any timer can read.
 
 What the block expects of its neighbours
 ----------------------------------------
@@ -214,7 +214,7 @@ Sign-off covers function, timing in both modes at the slow, typical and fast cor
 
 - Fill and density. The block has no metal fill, and the kit's density rules were not run. Fill and density must be done at chip level over the block.
 - The kit's extra DRC rules in every run. Sign-off leaves them out above 10,000 cells. One sign-off drc run with them included passed on the final GDS of commit aaedc8d (862 rules, no marker, 95 minutes).
-- Antenna beyond the kit's deck. The deck counts a driver that only a higher metal joins as protection. A stricter reading, with antenna diodes as the only protection, found three pins on two nets of the final GDS of commit aaedc8d over the ratio of 200 (216.6 at most, on B_ADDR[0] of grid 0 bank 2). That reading is no longer run. The last route now places a diode at every SRAM input whose net spans 150 um or more, and no other net has a margin beyond the deck's.
+- Antenna beyond the kit's deck. The deck counts a driver that only a higher metal joins as protection. A stricter reading, with antenna diodes as the only protection, found three pins on two nets of the final GDS of commit aaedc8d over the ratio of 200 (216.6 at most, on B_ADDR[0] of grid 0 bank 2). That reading is no longer run. The last ECO round now places a diode at every SRAM input whose net spans 150 um or more, and no other net has a margin beyond the deck's.
 - Crosstalk. The timer computes no coupling delay or noise, on signals or clocks.
 - Scan capture (test_mode = 1, scan_en = 0) is not a timed mode of its own. Its paths are timed in function mode at 140 MHz, except those through test_mode, which only the shift mode times.
 - Electromigration on signal nets other than the clock trunks. The trunk rule uses the specification's factor of 0.5, which does not cover the lower factors of 0.26 to 0.30 that measurements on aluminium with tungsten vias give (*Electromigration derating*, section "Derating factor").
@@ -224,4 +224,4 @@ These are open at block level, though the block passed sign-off:
 
 - Hold at the fast corner is thin, +0.050 ns in the sign-off of commit aaedc8d, on a scan path from grid 0 bank 1 to an interpolator register.
 - The flow's own report counts antenna diodes as fanout and shows five clock pins over 8. Sign-off counts diodes as capacitance and passes.
-- Three RTL mutants survive the testbench, and no test at the ports can catch them with the kit's fault-free SRAM models. The twelve testbench runs take about 60 s together, above the 40 s that sign-off recommends.
+- Three RTL mutants survive the testbench, and no test at the ports can catch them with the kit's fault-free SRAM models. The twelve testbench runs take about 53 s together, above the 40 s that sign-off recommends.

@@ -1,7 +1,7 @@
 Loddon-ASE interface
 ====================
 
-This note specifies what is seen at the ports and registers of ``loddon_ase``. It is the reference for the testbench and the reference model (``model/ase_model.py``). Every number that verification needs is given here once.
+``loddon_ase`` takes one 192-channel snapshot per detection on an AXI4-Stream input, transforms it on a 64 x 16 azimuth-elevation grid and sends a 64-bit record for every peak on a valid/ready output. A register port on its own clock holds the configuration and the channel map. The testbench and the reference model (``model/ase_model.py``) are written from this note, and every figure that they check is given here once.
 
 Ports
 -----
@@ -10,7 +10,7 @@ Ports
    :header-rows: 1
 
    * - port
-     - dir
+     - direction
      - width
      - clock
      - edge
@@ -196,9 +196,11 @@ The channel map has 256 entries of 16 bits. Entry k places channel k for k = 0 t
 
 The grid is 64 x 16 cells of complex 16-bit words, word {Q, I} with I in [15:0]. The grid address of cell (el, az) is a = {el, az}. Before a snapshot is placed, every cell is 0. For each enabled entry k, in increasing k, the scatter unit writes cell a_k with
 
-    I = I_k >>> 1,  Q = Q_k >>> 1
+.. code-block:: text
 
-(arithmetic shift right by one, rounding toward minus infinity). A disabled entry places nothing. When two enabled entries name the same cell, the later channel (the higher k) is the one that stays. The halving is the overflow guard of the FFT (see Arithmetic).
+   I = I_k >>> 1,  Q = Q_k >>> 1
+
+(arithmetic shift right by one, rounding toward minus infinity). A disabled entry places nothing. When two enabled entries name the same cell, the later channel (the higher k) is the one that stays. The halving keeps the FFT from overflowing (see Arithmetic).
 
 FFT
 ---
@@ -244,14 +246,18 @@ The FFT unit runs a 64-point transform along every row (azimuth) and then a 16-p
 
 In stage s every address i with bit b = 0 is paired with j = i + 2^b. Let e = b for a row stage and e = b - 6 for a column stage, and let t be the low e bits of az (row stage) or of el (column stage) of i. The twiddle index is m = t * 2^(5-e), from 0 to 31, and the twiddle is
 
-    wr[m] = round(32767 cos(2 pi m / 64)),  wi[m] = -round(32767 sin(2 pi m / 64))
+.. code-block:: text
+
+   wr[m] = round(32767 cos(2 pi m / 64)),  wi[m] = -round(32767 sin(2 pi m / 64))
 
 With x = word i and y = word j, and all arithmetic exact on integers:
 
-    sum  = x + y
-    diff = x - y
-    pr   = diff.re * wr - diff.im * wi
-    pi   = diff.re * wi + diff.im * wr
+.. code-block:: text
+
+   sum  = x + y
+   diff = x - y
+   pr   = diff.re * wr - diff.im * wi
+   pi   = diff.re * wi + diff.im * wr
 
 In a scaled stage word i becomes (sum + 1) >>> 1 and word j becomes (p + 2^15) >>> 16, for each of the real and imaginary parts. In an unscaled stage word i becomes sum and word j becomes (p + 2^14) >>> 15. The results always lie in [-32768, 32767] (see Arithmetic), so the RTL keeps 16 bits with no saturation.
 
@@ -269,9 +275,11 @@ Peak search
 
 The peak unit reads the transformed grid in bin order, column by column (az = 0 to 63, and within a column el = 0 to 15), and clears each word to 0 after reading it. For each bin it forms the power
 
-    p = I * I + Q * Q   (32-bit unsigned)
+.. code-block:: text
 
-The grid wraps at its edges: the neighbours of az = 0 include az = 63, and those of el = 0 include el = 15. A bin c is a peak when p(c) > THRESHOLD (unsigned) and, over its eight neighbours,
+   p = I * I + Q * Q   (32-bit unsigned)
+
+The grid wraps at its edges, so the neighbours of az = 0 include az = 63 and those of el = 0 include el = 15. A bin c is a peak when p(c) > THRESHOLD (unsigned) and, over its eight neighbours,
 
 - p(c) > p(n) for each neighbour n at (az - 1, el - 1), (az - 1, el), (az - 1, el + 1) and (az, el - 1),
 - p(c) >= p(n) for each neighbour n at (az + 1, el - 1), (az + 1, el), (az + 1, el + 1) and (az, el + 1),
@@ -283,9 +291,11 @@ Interpolation
 
 For a peak at (el, az) with power p0, let pl and pr be the powers at az - 1 and az + 1 (same el), and pd and pu those at el - 1 and el + 1 (same az), all modulo the grid size. The azimuth offset is
 
-    d = 2 * p0 - pl - pr
-    offset_az = 0                                   if d = 0
-              = sign(pr - pl) * floor(64 * |pr - pl| / d)   otherwise
+.. code-block:: text
+
+   d = 2 * p0 - pl - pr
+   offset_az = 0                                   if d = 0
+             = sign(pr - pl) * floor(64 * |pr - pl| / d)   otherwise
 
 and the elevation offset is the same with pd and pu. The offsets are in units of 1/128 bin, from -64 to 64, and are the vertex of the parabola through the three powers.
 
@@ -373,7 +383,7 @@ reg_addr is a word address.
      - W
      -
      - core
-     - [0] MAP_LOADED, [1] BIST_START, [2] CLEAR_COUNTERS; reads 0
+     - [0] MAP_LOADED, [1] BIST_START, [2] CLEAR_COUNTERS, reads as 0
    * - 0x004
      - STATUS
      - R
@@ -411,7 +421,7 @@ reg_addr is a word address.
      - register file
      - read 0, writes ignored
 
-STATUS:
+The STATUS bits are these:
 
 .. list-table::
    :header-rows: 1

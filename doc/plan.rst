@@ -1,7 +1,7 @@
 Loddon-ASE plan
 ===============
 
-Loddon-ASE is the azimuth-elevation angle spectrum engine of an automotive imaging-radar processor. It is built flat as one level, ``loddon_ase``, in IHP SG13G2 at 140 MHz, with 11 SRAM macros. The specification estimates about 31,000 standard cells. Synthesis gives 45,673 logic cells (buffers and ties aside), because the block holds 8,695 flip-flops where about 5,000 were expected (see "Size" below).
+Loddon-ASE is the azimuth-elevation angle spectrum engine of an automotive imaging-radar processor. It is built flat as one level, ``loddon_ase``, in IHP SG13G2 at 140 MHz, with 11 SRAM macros. The specification estimates about 31,000 standard cells. Synthesis of the frozen RTL gives 45,673 logic cells (buffers and ties aside), because the block holds 8,695 flip-flops where about 5,000 were expected (see "Size" below).
 
 For every range-Doppler detection the block receives one calibrated snapshot of 192 virtual-array channels on its north edge. It places the channels on a 64 x 16 azimuth-elevation grid, runs a two-dimensional FFT in place, finds the 3x3 local maxima of the power above a programmable threshold, refines each maximum by parabolic interpolation and sends one 64-bit record per peak from its south edge. A register port on its own clock holds the configuration and the channel map.
 
@@ -43,7 +43,7 @@ target                                            3,000          5,600
 
 At 2,795 cycles the block gives 50,000 detections per second, against the 46,700 that 3,000 cycles give. The margin is 7% with two butterflies and 4% with one. The peak scan of grid Y reads one word a cycle, 1,024 cycles plus its pipeline, well inside the same period.
 
-NUM_BUTTERFLIES is a parameter of ``loddon_ase`` and is set to 2, the most that four banks can feed. At the first synthesis both settings were synthesized and their logic cells counted (buffers and ties aside, with REMOVE_ABC_BUFFERS = 1): 42,729 with two units and 33,765 with one. One unit would come nearer the estimate of 31,000, but the specification accepts one only when trial synthesis runs over its ceiling of 62,000 cells, and one unit (about 5,355 cycles) cannot meet the target of 3,000 cycles per detection. We therefore keep two units. The bench measures 2,591 cycles per detection with them.
+NUM_BUTTERFLIES is a parameter of ``loddon_ase`` and is set to 2, the most that four banks can feed. At the first synthesis both settings were synthesized and their logic cells counted (buffers and ties aside, with REMOVE_ABC_BUFFERS = 1): 42,729 with two units and 33,765 with one. One unit would come nearer the estimate of 31,000, but the specification accepts one only when trial synthesis runs over its ceiling of 62,000 cells, and one unit (about 5,355 cycles) cannot meet the target of 3,000 cycles per detection. We therefore keep two units. The bench measures 2,591 cycles per detection with them (sign-off of commit aaedc8d).
 
 Size
 ~~~~
@@ -177,7 +177,7 @@ supply taps, y               463.60 um
 
 The rows snap the requested core to the site grid, which is why the built core is one row short of the requested one. The floorplan stage prints the utilization that the netlist gives on this core (51.6% at freeze). Each rail's tap pin lies 7.6 um (9.84 um at the centre tap) to one side of the tap position, as :doc:`integration` lists.
 
-The 52% is the utilization at the floorplan, macros included. Scan, the clock tree and repair then add 25 to 35% of the cell area, which brings the placed figure to about 57 to 59%. Later figures are reported and not held to 52%.
+The 52% is the utilization at the floorplan, macros included. Scan, the clock tree and repair then add 25 to 35% of the cell area, which brings the placed figure to about 57 to 60% (60.0% routed in the sign-off of commit aaedc8d). Later figures are reported and not held to 52%.
 
 Macro placement
 ~~~~~~~~~~~~~~~

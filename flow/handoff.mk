@@ -52,7 +52,7 @@ Views
 Constraints (MODE func or shift; CORNER slow_1p08V_125C, typ_1p20V_25C or fast_1p32V_m40C)
   sdc/func.sdc, sdc/shift.sdc        the constraints of each mode as sign-off read them; they source /opt/signoff/sdc.tcl
   sdc/MODE_CORNER.sdc                the same as the timer held them at sign-off, each budget tied to a port
-                                     register at that corner's mean clock arrival; readable without the helper
+                                     register at that corner's mean clock arrival; readable without sign-off's procedures
 
 Timing
   timing/MODE/CORNER/setup.rpt       sign-off's five worst setup paths of each path group

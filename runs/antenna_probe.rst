@@ -7,8 +7,9 @@ and passed on every final GDS below.
 The probe has been withdrawn. It ran a modified copy of the kit's deck, which
 amounts to a second check of what sign-off's antenna check already judges, so
 its script and make target were removed after commit 33048d4. This record
-stays as what it showed. The last route of the ECO stage now repairs antennas
-with a ratio margin instead (runs/eco_rounds.rst, section "Antenna margin").
+stays as what it showed. The last ECO round now places a diode at every SRAM
+input whose net spans 150 um or more (runs/eco_rounds.rst, section "Antenna
+margin").
 
 Method
 ------

@@ -36,7 +36,7 @@ synthesis           2 min      1_2_yosys.v and 1_synth.odb identical
 floorplan, scan     1 min      identical; 51.6% utilization on the frozen core
 power grid          0.2 min    identical
 placement           3 min      identical
-clock tree          6 min      identical; setup -0.038 ns, hold +0.096 ns
+clock tree          6 min      identical; setup -0.038 ns, hold +0.096 ns at slow
 global route        15 min     identical; setup -0.642 ns, TNS -27.24 ns
 detailed route      50 min     identical; 0 DRC markers, 0 antenna nets
 ECO round 1         75 min     identical; setup -1.102 ns, hold +0.023 ns
@@ -64,8 +64,9 @@ Preview of the last round
 Rounds 2 to 5 have the same scripts as in aaedc8d, so the clean run is
 expected to reach the round-5 database of aaedc8d byte for byte. Only round 6
 has changed, so we ran it, finish, GDS and a full ``signoff run`` on a copy of
-that round-5 database while the clean run went on (same scripts, 8 threads;
-outside the build folder, not recorded):
+that round-5 database while the clean run went on (scripts of commit
+0a28303, 8 threads, outside the build folder; not in runs.csv). The table
+gives sign-off's figures:
 
 ========================== ====================== ======================
 figure                     aaedc8d sign-off       preview of round 6
@@ -85,9 +86,10 @@ DRC, LVS, antenna          pass                   pass
 ========================== ====================== ======================
 
 The preview passed 30 checks and failed one, record, on two figures that the
-shorter bench moved (bench_steady_from_ns 151,860 against 167,860 recorded,
+shorter bench moved (bench_steady_from_ns 151,860 against 167,861 recorded,
 and bench_steady_to_ns). The clean run's ``signoff run --record`` writes the
-new figures, so this is not a miss of the design. The round's own log:
+new figures, so this is not a miss of the design. The round's own log, on
+the ECO stage's own extraction:
 
 .. code-block:: text
 

@@ -47,8 +47,8 @@ pass, then hold repair, legalization and a last sizing-only pass.
 SRAM clock offset
 -----------------
 
-The SRAM clock pins hang one buffer below the spine nodes, so they lead the
-registers by the taps' and leaf trees' delay less that buffer's. The offset
+The SRAM clock pins hang one buffer below the spine nodes, so they are ahead
+of the registers by the taps' and leaf trees' delay less that buffer's. The offset
 does not cost hold at the SRAM inputs. Data launched at the registers'
 edge changes at the SRAM after clock-to-output and the path, while the SRAM
 samples the offset earlier, so the hold slack there is clock-to-output +

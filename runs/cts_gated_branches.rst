@@ -51,7 +51,7 @@ buffer distance 200 um, balanced        0.957      2.202     0.752
 ======================================  =========  ========  ==============
 
 At the fast corner the last tree has 0.602 ns of skew and the SRAM clock pins
-lead the registers by 0.324 ns. clk_reg has 0.107 ns of skew at slow.
+are ahead of the registers by 0.324 ns. clk_reg has 0.107 ns of skew at slow.
 
 After setup and hold repair (792 hold buffers, 7 min 55 s on 8 threads):
 

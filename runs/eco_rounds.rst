@@ -396,7 +396,7 @@ Sign-off of the six-round run
 The finish stage, Liberty views and GDS followed run 2, then one full
 ``signoff run`` with ``--record`` on commit aaedc8d: SIGNOFF PASS, 30 checks
 passed; frozen, rebuilt, levels and record not applicable. Setup +0.199 /
-+1.817 / +2.623 ns at slow, typical and fast (shift mode +2.958 ns at slow; an earlier version of this record gave +5.228, which no report of this run shows);
++1.817 / +2.623 ns at slow, typical and fast (shift mode +2.958 ns at slow);
 hold +0.154 / +0.098 / +0.050 ns (both modes); no slew, capacitance or
 fanout pin over at any corner (worst slew at slow A_DIN[11] of snapshot
 buffer 1, 0.515 ns against 0.595 ns; worst capacitance at slow A_DOUT[11] of
@@ -411,7 +411,12 @@ interpolator register's SCD pin.
 The own checks on the same database passed: scan shift 8 of 8 chains, 11 of
 11 control outputs known after reset, supply EM 95.5% and clock-trunk EM
 33.8% of their limits, IR with one grid's FFT 0.53%, loop 7 edges. Each
-planted fault of ``make check-faults`` failed its check.
+planted fault of ``make check-faults`` failed its check with its own verdict
+(supply segment 425.2% and clock trunk 292.7% of their limits, 9 loop
+edges).
+
+A second run with ``--release`` on the same database gave SIGNOFF PASS with
+31 checks passed, the figures within 2% of runs/signoff.csv.
 
 Antenna margin
 --------------

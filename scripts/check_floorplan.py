@@ -3,7 +3,7 @@ import os
 import re
 import sys
 
-# OpenROAD's own Python (openroad -python) provides odb.
+# odb comes with openroad -python
 import odb
 
 UTILIZATION = 0.52

@@ -19,10 +19,10 @@ VDD_MAX = 1.32
 DERATING = 0.5
 LOW_READING = 0.28
 
-# Trunk nets: the clock port's net and every net driven by a buffer whose name
-# starts with the clock's name, which is how the clock tree script names the
-# trunk, tap and SRAM branch buffers it places. Buffers that clock tree
-# synthesis adds below the taps have other names and end the walk.
+# Trunk nets are the clock port's net and the nets of buffers named after the
+# clock, as the clock tree stage names the trunk, tap and SRAM branch buffers
+# that it places. Buffers that clock tree synthesis adds below the taps have
+# other names and end the walk.
 TCL = r"""
 read_db {odb}
 read_liberty {cell_liberty}

@@ -16,11 +16,11 @@ SUPPLY_SHARE = 0.7
 BIN_UM = 20.0
 TOLERANCE_UM = 0.005
 
-# The limits typed in from the plan's table, only to catch a changed LEF.
+# LEF limits that the derating was worked from, to catch a changed LEF
 PLANNED_LEF = {"Metal1": 1.0, "Metal2": 2.0, "Metal3": 2.0, "Metal4": 2.0, "Metal5": 2.0, "TopMetal1": 15.0,
                "Via1": 0.4, "Via2": 0.4, "Via3": 0.4, "Via4": 0.4, "TopVia1": 1.4}
 
-# Every supply wire and via of the nets, and the outline of every instance.
+# Supply shapes and instance outlines
 DUMP_TCL = r"""
 read_db {odb}
 set block [ord::get_db_block]
@@ -199,8 +199,8 @@ def main():
             shapes[net].add(layer, box, (kind, int(cuts)))
 
     # DENSITY OF EVERY SEGMENT
-    # Currents are at the workload, so each is scaled to 1.25 times peak and
-    # held to 70% of half the LEF value.
+    # Sign-off's currents are at the workload. Each is scaled to 1.25 times peak
+    # and held to 70% of half the LEF value.
     worst = {}
     counted = defaultdict(int)
     macro_metal = 0

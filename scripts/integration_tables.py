@@ -419,7 +419,7 @@ def parse_arrivals(path):
         srams = pins.get((clock, "sram"))
         if srams:
             figures[clock].update(sram_min=min(srams), sram_max=max(srams), sram_count=len(srams),
-                                  sram_lead=statistics.mean(registers) - statistics.mean(srams))
+                                  sram_offset=statistics.mean(registers) - statistics.mean(srams))
     figures["worst"] = worst
     return figures
 
@@ -535,15 +535,15 @@ def main():
         for name, *_ in CORNERS:
             figures = arrivals[name][clock]
             srams = f"{figures['sram_min']:.3f} to {figures['sram_max']:.3f}" if "sram_min" in figures else "none"
-            lead = f"{figures['sram_lead']:.3f}" if "sram_lead" in figures else ""
+            offset = f"{figures['sram_offset']:.3f}" if "sram_offset" in figures else ""
             clock_rows.append((clock, name, figures["count"], f"{figures['mean']:.3f}", f"{figures['min']:.3f}",
-                               f"{figures['max']:.3f}", f"{figures['max'] - figures['min']:.3f}", srams, lead))
+                               f"{figures['max']:.3f}", f"{figures['max'] - figures['min']:.3f}", srams, offset))
     lines += section("clocks", f"Clock arrival in ns from the block's clock pin, in the build of {build_name} "
                      f"with its extracted parasitics at each corner. Each pin's arrival is midway between "
                      f"its early and late arrival under the 5% derates. The insertion delay is the registers' "
-                     f"mean, and the SRAM lead is that mean less the SRAM clock pins' mean.",
+                     f"mean, and the SRAM offset is that mean less the SRAM clock pins' mean.",
                      table(("clock", "corner", "registers", "insertion delay", "earliest", "latest", "skew",
-                            "SRAM clock pins", "SRAM lead"), clock_rows))
+                            "SRAM clock pins", "SRAM offset"), clock_rows))
 
     chain_rows = [(chain["index"], f"scan_in[{chain['index']}]", f"scan_out[{chain['index']}]", chain["clock"],
                    f"{chain['length']:,}", "pass" if chain["errors"] == 0 and chain["measured"] == chain["length"]

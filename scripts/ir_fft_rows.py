@@ -16,8 +16,8 @@ SUPPLY_V = 1.2
 LIMIT_PCT = 1.6
 CLOCK_HZ = 140e6
 
-# The activity keys are signoff's pin names (instance, a dot, the pin) in
-# transitions per second. STA wants transitions per ns.
+# Sign-off's activity keys are instance.pin in transitions per second, and
+# STA takes transitions per ns.
 TCL = r"""
 read_db {odb}
 read_liberty {cell_liberty}
@@ -57,13 +57,13 @@ proc drop {{case}} {{
 drop workload
 
 # FFT WINDOWS
-# During its FFT every bank of the grid reads on port A and writes on port B in
-# every cycle, so both enables are held high and the other pins of the macro
-# switch at the workload rate scaled up by the same factor, at most once a
-# cycle. Everything else keeps its workload average. That leaves out the rise
-# of the butterflies and the peak scan during an FFT, which run close to their
-# average over back-to-back detections. The other grid's banks keep an average
-# that includes their own FFT, which is pessimistic.
+# Every bank of the active grid reads on port A and writes on port B in every
+# cycle of its FFT. Both enables are held high, and the port's other pins
+# switch at their workload rate divided by the enable's workload duty, at most
+# once a cycle. All other pins keep their workload average. This leaves out a
+# rise of the butterflies and the peak scan during an FFT, which run close to
+# their average over back-to-back detections. The idle grid's average includes
+# its own FFT, which is pessimistic.
 foreach grid {{0 1}} {{
   foreach inst [get_cells -filter "ref_name == {grid_master}"] {{
     set name [get_full_name $inst]

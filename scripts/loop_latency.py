@@ -78,8 +78,8 @@ def main():
     gate.write_text(CLOCK_GATE_MODEL)
 
     # BUILD AND RUN
-    # Assertions are left out because the RTL's own loop assertion stops a
-    # failing run before the figure is printed. The bench runs them.
+    # Assertions are off, since the RTL's loop assertion would stop a failing
+    # run before the figure is printed. The bench runs them.
     build = work / "obj"
     run(["verilator", "--binary", "--timing", "--no-assert", "-Wno-fatal", "-Wno-lint", "-Wno-style",
          "--top-module", "loop_latency_tb", "-j", "4", "--Mdir", str(build), "-o", "loop_latency",

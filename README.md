@@ -7,12 +7,12 @@ Loddon-ASE is the azimuth-elevation angle spectrum engine of an automotive imagi
 
 The picture is the routed block of the final run (route_grt_light with the six-round ECO stage of commit aaedc8d; 3,709.28 x 927.20 um), with grid 0 along the north edge, grid 1 along the south edge, and the snapshot and map row below grid 0.
 
-**Status: not yet signed off.** The specification signs the block off when one `make signoff` from a clean checkout gives SIGNOFF PASS and the own checks pass. The database of commit aaedc8d gave SIGNOFF PASS (also with `--release`), but it was assembled over several sessions, so it does not meet that definition. The clean run started from an empty build at commit 69e7131 (runs/clean_run.rst). Its stages from synthesis to the first ECO round came out byte-identical to those of aaedc8d; ECO rounds 2 to 6, finishing, sign-off and the own checks are still to run. Only round 6 has changed since aaedc8d (its diodes are now placed by rule), and a preview of it on the round-5 database of aaedc8d passed every sign-off check but record, whose two bench figures moved with the shorter bench (setup +0.191 ns, hold +0.057 ns; runs/clean_run.rst). Until they have, the figures below are those of aaedc8d and signoff/pending is empty, because no sign-off run of the clean build has failed yet. The RTL is frozen at commit 14e2fb6, and the outline, core and supply taps are fixed figures (doc/plan.rst, section "Floorplan").
+**Status: not yet signed off.** The specification signs the block off when one `make signoff` from a clean checkout gives SIGNOFF PASS and the own checks pass. The database of commit aaedc8d gave SIGNOFF PASS (also with `--release`), but it was assembled over several sessions, so it does not meet that definition. The clean run started from an empty build at commit 69e7131 (runs/clean_run.rst). Its stages from synthesis to the first ECO round came out byte-identical to those of aaedc8d; ECO rounds 2 to 6, finishing, sign-off and the own checks are still to run. Only round 6 has changed since aaedc8d (its diodes are now placed by rule), and a preview of it on the round-5 database of aaedc8d passed every sign-off check but record, whose two bench figures moved with the shorter bench (setup +0.191 ns, hold +0.057 ns; runs/clean_run.rst). Until these have run, the figures below are those of aaedc8d and signoff/pending is empty, because no sign-off run of the clean build has failed yet. The RTL is frozen at commit 14e2fb6, and the outline, core and supply taps are fixed figures (*Loddon-ASE plan*, section "Floorplan").
 
 Targets
 -------
 
-Figures are from the sign-off of commit aaedc8d (RTL frozen at 14e2fb6): the routed database of route_grt_light (runs/route_parasitics.rst), then the ECO stage in six rounds on extracted parasitics: two with a full reroute, two on incremental global routing, one that only sizes cells on the extraction, and a last one that adds antenna diodes and sizes for margin (runs/eco_rounds.rst, sections "Sizing round" and "Antenna round"); then finish and GDS, then one full `signoff run` with `--record` (both modes, default corners, DRC and LVS included). Its verdict was SIGNOFF PASS: 30 checks passed; frozen, rebuilt, levels and record were not applicable. A second run with `--release` on the same database also gave SIGNOFF PASS (31 checks, the figures within 2% of runs/signoff.csv). The own checks ran on the same database and sign-off output.
+Figures are from the sign-off of commit aaedc8d (RTL frozen at 14e2fb6): the routed database of route_grt_light (runs/route_parasitics.rst), then the ECO stage in six rounds on extracted parasitics: two with a full reroute, two on incremental global routing, one that only sizes cells on the extraction, and a last one that adds antenna diodes and sizes for margin (runs/eco_rounds.rst, sections "Sizing round" and "Antenna round"); then finish and GDS, then one full `signoff run` with `--record` (both modes, default corners, DRC and LVS included). Its verdict was SIGNOFF PASS: 30 checks passed; frozen, rebuilt, levels and record were not applicable. A second run with `--release` on the same database also gave SIGNOFF PASS (31 checks, the figures within 2% of runs/signoff.csv; runs/eco_rounds.rst, section "Sign-off of the six-round run"). The own checks ran on the same database and sign-off output.
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
@@ -29,16 +29,16 @@ Figures are from the sign-off of commit aaedc8d (RTL frozen at 14e2fb6): the rou
 | IR with one grid's FFT | 1.6% | 0.53% | scripts/ir_fft_rows.py, final | met |
 | supply current density at 1.25 x peak | 70% of half the LEF limit | 95.5% of that limit, worst layer | scripts/em_supply.py, final | met |
 | clock-trunk average current | half the LEF limit, derated | 33.8% of the derated limit, 133 trunk nets | scripts/em_clock.py, final | met |
-| starting utilization | 52% | 51.9% (60.0% placed and routed) | final sign-off | met |
+| starting utilization | 52% | 51.6% at the floorplan stage (51.8% on the core as built; 60.0% placed and routed) | floorplan log; final sign-off | met |
 | butterfly loop | <= 8 cycles | 7 edges | scripts/loop_latency.py, final | met |
 | throughput | <= 3,000 cycles | 2,591 cycles per detection | final sign-off (bench) | met |
-| cells | 62,000 | 45,673 logic cells | final sign-off | met |
+| cells | 62,000 planned, at most 93,000 in sign-off | 45,673 logic cells (buffers and ties aside), 91,616 synthesized cells in all | final sign-off (size) | met |
 | power | | 106.3 mW | final sign-off | reported |
 | DRC, LVS | no marker | 0, clean (main rules); extra rules 0 markers | final sign-off; make drc-extra | met |
 | scan shift, every chain | | 8 of 8 chains, no SRAM enable in shift | scripts/scan_shift.py, final | met |
 | four-state reset | | 11 of 11 control outputs known | scripts/xprop_reset.py, final | met |
 | BIST on the final netlist | pass | pass (gatesim, all runs) | final sign-off | met |
-| coverage, mutants | 90%, 85% and 70% | 100% / 100%, 93% (28 of 30) and 95% (19 of 20) | final sign-off | met |
+| coverage (lines, branches); mutants (all, control) | 90%, 90%; 85%, 70% | 100%, 100%; 93% (28 of 30), 95% (19 of 20) | final sign-off | met |
 
 Worst setup path at the slow corner (sign-off's report; the ECO stage's own extraction read the same +0.199 ns; logic stages shortened):
 
@@ -58,10 +58,10 @@ What is open, or weak:
 - Antennas are judged only by the kit's deck, through sign-off. The deck counts a gate as protected by a driver that only a higher metal joins, so long SRAM input nets on Metal3 and Metal4 pass it with more charge than the rule intends. A stricter reading found three pins over the ratio of 200 (216.6 at most) on the final GDS of aaedc8d; it is no longer run (runs/antenna_probe.rst). The last ECO round now places a diode at every SRAM input whose net spans 150 um or more (311 on the database of aaedc8d), and no other net has a margin beyond the deck's (runs/eco_rounds.rst, section "Antenna margin").
 - The flow's own report counts antenna diodes as fanout and shows five pins over 8 (clk_core_gate_feed_4 at 14); sign-off counts diodes as capacitance, not fanout, and passes.
 - DRC in the sign-off runs covers the kit's main rules. Sign-off leaves the extra rules out above 10,000 cells, as a release does. One sign-off drc run with the extra rules included (`make drc-extra`) passed on the GDS of aaedc8d: 862 rules, no marker, 95 minutes (runs/drc_extra_rules.rst). It has not yet run on the clean run's GDS. Density (for a GDS after fill) was not run, and the block has no fill.
-- Three mutants survive, and no port-level test can catch them with the kit's fault-free SRAM models: 3 (full_first without reset; it is always written before it is read), 21 (STATUS.BIST_FAIL leaves out grid 0 bank 1; every bank sees the same march, so the fail bits differ only with a faulty macro) and 102 (fill_count cleared on bist_finished outside BIST_RUN; the pulse comes only in BIST_RUN). For mutant 21 a bench that forced one read-data bit at the macro pin killed it in a trial outside the repository, but sign-off's design check forbids a bench that reaches inside the design, and one hierarchical name cannot reach the macro in the RTL, the mutant and the netlists alike. A fault-injecting SRAM model would replace the kit's model in every sign-off simulation, so it was not adopted. The test that catches mutant 94 runs the engine with test_mode = 1 and scan_en = 0, outside scan, and relies on the SRAM enables being held at 0 there.
+- Three mutants survive, and no port-level test can catch them with the kit's fault-free SRAM models: 3 (full_first without reset; it is always written before it is read), 21 (STATUS.BIST_FAIL leaves out grid 0 bank 1; every bank sees the same march, so the fail bits differ only with a faulty macro) and 102 (fill_count cleared on bist_finished outside BIST_RUN; the pulse comes only in BIST_RUN). For mutant 21 a trial bench that forced one read-data bit at the macro pin made STATUS name the bank and killed the mutant on sign-off's mutant netlist; that bench was not kept, so no run of it is recorded, but sign-off's design check forbids a bench that reaches inside the design, and one hierarchical name cannot reach the macro in the RTL, the mutant and the netlists alike. A fault-injecting SRAM model would replace the kit's model in every sign-off simulation, so it was not adopted. The test that catches mutant 94 runs the engine with test_mode = 1 and scan_en = 0, outside scan, and relies on the SRAM enables being held at 0 there.
 - The twelve bench runs take about 53 s together (67 s before shorter map loads and fewer extra snapshots in four runs), above the 40 s that the sign-off tool recommends. About 27 channel-map loads, which the specification requires after every reset and BIST run, take much of the rest, and the 32-snapshot workload stays, because power and with it the IR and EM checks average over it.
 
-In `make check-faults` on the database of aaedc8d each of the six planted faults fails its check with its own verdict: a broken scan chain, an SRAM enable in shift, a register without reset, an over-limit supply segment (425.2%), a heavy clock trunk (292.7% of the derated limit) and an extra butterfly stage (9 loop edges). The EM derating factor of 0.5 comes from the specification, and doc/em_derating.rst notes that it lies at the mild end of the reference documents' parameters.
+In `make check-faults` on the database of aaedc8d each of the six planted faults fails its check with its own verdict: a broken scan chain, an SRAM enable in shift, a register without reset, an over-limit supply segment (425.2%), a heavy clock trunk (292.7% of the derated limit) and an extra butterfly stage (9 loop edges). The EM derating factor of 0.5 comes from the specification, and *Electromigration derating*, section "Derating factor", notes that it lies at the mild end of the reference documents' parameters.
 
 Documents
 ---------
