@@ -40,6 +40,7 @@ clock tree          6 min      identical; setup -0.038 ns, hold +0.096 ns at slo
 global route        15 min     identical; setup -0.642 ns, TNS -27.24 ns
 detailed route      50 min     identical; 0 DRC markers, 0 antenna nets
 ECO round 1         75 min     identical; setup -1.102 ns, hold +0.023 ns
+ECO round 2         70 min     identical; setup -0.708 ns, hold -0.049 ns
 =================== ========== ============================================
 
 Synthesis gave 45,673 logic cells and 8,695 flip-flops, as before. The
@@ -56,12 +57,15 @@ counts, and the stages up to routing repeat exactly. ECO round 1, which
 extracts the routed database, repairs on the extraction and routes the whole
 block again, also came out byte-identical (274 long-wire buffers, 548
 instances changed, setup -1.102 ns and 26 slew or capacitance pins over on
-its own extraction, as in eco_long_wires_round1).
+its own extraction, as in eco_long_wires_round1). Round 2 followed it to
+the byte as well (19 more long-wire buffers, setup -0.708 ns and hold -0.049
+ns at fast on its own extraction, as in eco_long_wires_round2); round 3 picks
+up both misses on an incremental global route.
 
 Preview of the last round
 -------------------------
 
-Rounds 2 to 5 have the same scripts as in aaedc8d, so the clean run is
+Rounds 3 to 5 have the same scripts as in aaedc8d, so the clean run is
 expected to reach the round-5 database of aaedc8d byte for byte. Only round 6
 has changed, so we ran it, finish, GDS and a full ``signoff run`` on a copy of
 that round-5 database while the clean run went on (scripts of commit
@@ -104,6 +108,6 @@ the ECO stage's own extraction:
 Still to run
 ------------
 
-Rounds 2 to 6, finishing, the Liberty views, the GDS, ``signoff run --record``
+Rounds 3 to 6, finishing, the Liberty views, the GDS, ``signoff run --record``
 and the own checks of the clean run itself. The run goes on from its saved
 databases with the same command.
