@@ -41,6 +41,7 @@ global route        15 min     identical; setup -0.642 ns, TNS -27.24 ns
 detailed route      50 min     identical; 0 DRC markers, 0 antenna nets
 ECO round 1         75 min     identical; setup -1.102 ns, hold +0.023 ns
 ECO round 2         70 min     identical; setup -0.708 ns, hold -0.049 ns
+ECO round 3         60 min     identical; setup +0.043 ns, hold +0.030 ns
 =================== ========== ============================================
 
 Synthesis gave 45,673 logic cells and 8,695 flip-flops, as before. The
@@ -59,13 +60,14 @@ block again, also came out byte-identical (274 long-wire buffers, 548
 instances changed, setup -1.102 ns and 26 slew or capacitance pins over on
 its own extraction, as in eco_long_wires_round1). Round 2 followed it to
 the byte as well (19 more long-wire buffers, setup -0.708 ns and hold -0.049
-ns at fast on its own extraction, as in eco_long_wires_round2); round 3 picks
-up both misses on an incremental global route.
+ns at fast on its own extraction, as in eco_long_wires_round2), and so did
+round 3 on its incremental global route (34 long-wire buffers, setup +0.043
+ns and hold +0.030 ns, 2 slew and 3 capacitance pins over).
 
 Preview of the last round
 -------------------------
 
-Rounds 3 to 5 have the same scripts as in aaedc8d, so the clean run is
+Rounds 4 and 5 have the same scripts as in aaedc8d, so the clean run is
 expected to reach the round-5 database of aaedc8d byte for byte. Only round 6
 has changed, so we ran it, finish, GDS and a full ``signoff run`` on a copy of
 that round-5 database while the clean run went on (scripts of commit
@@ -108,6 +110,6 @@ the ECO stage's own extraction:
 Still to run
 ------------
 
-Rounds 3 to 6, finishing, the Liberty views, the GDS, ``signoff run --record``
+Rounds 4 to 6, finishing, the Liberty views, the GDS, ``signoff run --record``
 and the own checks of the clean run itself. The run goes on from its saved
 databases with the same command.
