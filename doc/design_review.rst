@@ -188,7 +188,7 @@ The plan of Loddon-ASE was reviewed against the requirements by working concrete
      - medium
      - One sign-off drc run with the extra rules included, on the final GDS.
      - make drc-extra on the final GDS of aaedc8d (runs/drc_extra_rules.rst)
-     - passes, 862 rules and 0 markers in 95 minutes; not yet run on the clean run's GDS
+     - passes, 862 rules and 0 markers, on the GDS of aaedc8d and on that of the preview of round 6; not yet run on the clean run's own GDS
 
    * - T6
      - Mutant 21 (STATUS.BIST_FAIL leaves out grid 0 bank 1) survives, because the kit's SRAM models never fail.

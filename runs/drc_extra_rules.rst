@@ -46,3 +46,15 @@ Not checked
   the chip.
 - The run judged the GDS of aaedc8d. The clean run's GDS differs from it at
   least by the diodes of the last ECO round, and has not yet had this run.
+
+Preview of the last round
+-------------------------
+
+The same run on the GDS of the preview of the last ECO round (the round-5
+database of aaedc8d with the 311 SRAM input diodes, runs/clean_run.rst)
+passed as well: 862 rules, no marker, 105 minutes with the machine shared.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 6301 s
+   Number of DRC errors for maximum rule set: 0

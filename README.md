@@ -57,7 +57,7 @@ What is open, or weak:
 - Hold is thin at the fast corner: +0.050 ns, on a scan path (write_data_q[9] of grid 0 bank 1 to the SCD pin of an interpolator register). Each new route has moved the worst setup path by about 0.1 ns against the repair's own figure, and SRAM output loads by up to 23%.
 - Antennas are judged only by the kit's deck, through sign-off. The deck counts a gate as protected by a driver that only a higher metal joins, so long SRAM input nets on Metal3 and Metal4 pass it with more charge than the rule intends. A stricter reading found three pins over the ratio of 200 (216.6 at most) on the final GDS of aaedc8d; it is no longer run (runs/antenna_probe.rst). The last ECO round now places a diode at every SRAM input whose net spans 150 um or more (311 on the database of aaedc8d), and no other net has a margin beyond the deck's (runs/eco_rounds.rst, section "Antenna margin").
 - The flow's own report counts antenna diodes as fanout and shows five pins over 8 (clk_core_gate_feed_4 at 14); sign-off counts diodes as capacitance, not fanout, and passes.
-- DRC in the sign-off runs covers the kit's main rules. Sign-off leaves the extra rules out above 10,000 cells, as a release does. One sign-off drc run with the extra rules included (`make drc-extra`) passed on the GDS of aaedc8d: 862 rules, no marker, 95 minutes (runs/drc_extra_rules.rst). It has not yet run on the clean run's GDS. Density (for a GDS after fill) was not run, and the block has no fill.
+- DRC in the sign-off runs covers the kit's main rules. Sign-off leaves the extra rules out above 10,000 cells, as a release does. One sign-off drc run with the extra rules included (`make drc-extra`) passed on the GDS of aaedc8d (862 rules, no marker, 95 minutes) and on that of the preview of the new last round (runs/drc_extra_rules.rst). It has not yet run on the clean run's own GDS. Density (for a GDS after fill) was not run, and the block has no fill.
 - Three mutants survive, and no port-level test can catch them with the kit's fault-free SRAM models: 3 (full_first without reset; it is always written before it is read), 21 (STATUS.BIST_FAIL leaves out grid 0 bank 1; every bank sees the same march, so the fail bits differ only with a faulty macro) and 102 (fill_count cleared on bist_finished outside BIST_RUN; the pulse comes only in BIST_RUN). For mutant 21 a trial bench that forced one read-data bit at the macro pin made STATUS name the bank and killed the mutant on sign-off's mutant netlist; that bench was not kept, so no run of it is recorded, but sign-off's design check forbids a bench that reaches inside the design, and one hierarchical name cannot reach the macro in the RTL, the mutant and the netlists alike. A fault-injecting SRAM model would replace the kit's model in every sign-off simulation, so it was not adopted. The test that catches mutant 94 runs the engine with test_mode = 1 and scan_en = 0, outside scan, and relies on the SRAM enables being held at 0 there.
 - The twelve bench runs take about 53 s together (67 s before shorter map loads and fewer extra snapshots in four runs), above the 40 s that the sign-off tool recommends. About 27 channel-map loads, which the specification requires after every reset and BIST run, take much of the rest, and the 32-snapshot workload stays, because power and with it the IR and EM checks average over it.
 
