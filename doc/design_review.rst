@@ -167,7 +167,7 @@ The plan of Loddon-ASE was reviewed against the requirements by working concrete
      - high
      - Every stage runs on a fixed thread count (8, placement 4). NUM_CORES sets only the sign-off run and the checks.
      - the clean run from an empty build, compared stage by stage with aaedc8d
-     - synthesis to ECO round 3 byte-identical; rounds 4 to 6 still to run (runs/clean_run.rst)
+     - synthesis to ECO round 4 byte-identical; rounds 5 and 6 still to run (runs/clean_run.rst)
 
    * - T3
      - ECO round 6 protected seven pins named from the GDS of an earlier commit, one of them the generated instance hold16190, which a clean run need not create.

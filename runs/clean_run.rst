@@ -42,6 +42,7 @@ detailed route      50 min     identical; 0 DRC markers, 0 antenna nets
 ECO round 1         75 min     identical; setup -1.102 ns, hold +0.023 ns
 ECO round 2         70 min     identical; setup -0.708 ns, hold -0.049 ns
 ECO round 3         60 min     identical; setup +0.043 ns, hold +0.030 ns
+ECO round 4         60 min     identical; setup -0.127 ns, hold +0.052 ns
 =================== ========== ============================================
 
 Synthesis gave 45,673 logic cells and 8,695 flip-flops, as before. The
@@ -62,12 +63,13 @@ its own extraction, as in eco_long_wires_round1). Round 2 followed it to
 the byte as well (19 more long-wire buffers, setup -0.708 ns and hold -0.049
 ns at fast on its own extraction, as in eco_long_wires_round2), and so did
 round 3 on its incremental global route (34 long-wire buffers, setup +0.043
-ns and hold +0.030 ns, 2 slew and 3 capacitance pins over).
+ns and hold +0.030 ns, 2 slew and 3 capacitance pins over), and round 4
+(setup -0.127 ns, hold +0.052 ns).
 
 Preview of the last round
 -------------------------
 
-Rounds 4 and 5 have the same scripts as in aaedc8d, so the clean run is
+Round 5 has the same script as in aaedc8d, so the clean run is
 expected to reach the round-5 database of aaedc8d byte for byte. Only round 6
 has changed, so we ran it, finish, GDS and a full ``signoff run`` on a copy of
 that round-5 database while the clean run went on (scripts of commit
@@ -110,6 +112,6 @@ the ECO stage's own extraction:
 Still to run
 ------------
 
-Rounds 4 to 6, finishing, the Liberty views, the GDS, ``signoff run --record``
+Rounds 5 and 6, finishing, the Liberty views, the GDS, ``signoff run --record``
 and the own checks of the clean run itself. The run goes on from its saved
 databases with the same command.

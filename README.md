@@ -7,7 +7,7 @@ Loddon-ASE is the azimuth-elevation angle spectrum engine of an automotive imagi
 
 The picture is the routed block of the final run (route_grt_light with the six-round ECO stage of commit aaedc8d; 3,709.28 x 927.20 um), with grid 0 along the north edge, grid 1 along the south edge, and the snapshot and map row below grid 0.
 
-**Status: not yet signed off.** The specification signs the block off when one `make signoff` from a clean checkout gives SIGNOFF PASS and the own checks pass. The database of commit aaedc8d gave SIGNOFF PASS (also with `--release`), but it was assembled over several sessions, so it does not meet that definition. The clean run started from an empty build at commit 69e7131 (runs/clean_run.rst). Its stages from synthesis to the third ECO round came out byte-identical to those of aaedc8d; ECO rounds 4 to 6, finishing, sign-off and the own checks are still to run. Only round 6 has changed since aaedc8d (its diodes are now placed by rule), and a preview of it on the round-5 database of aaedc8d passed every sign-off check but record, whose two bench figures moved with the shorter bench (setup +0.191 ns, hold +0.057 ns; runs/clean_run.rst). Until these have run, the figures below are those of aaedc8d and signoff/pending is empty, because no sign-off run of the clean build has failed yet. The RTL is frozen at commit 14e2fb6, and the outline, core and supply taps are fixed figures (*Loddon-ASE plan*, section "Floorplan").
+**Status: not yet signed off.** The specification signs the block off when one `make signoff` from a clean checkout gives SIGNOFF PASS and the own checks pass. The database of commit aaedc8d gave SIGNOFF PASS (also with `--release`), but it was assembled over several sessions, so it does not meet that definition. The clean run started from an empty build at commit 69e7131 (runs/clean_run.rst). Its stages from synthesis to the fourth ECO round came out byte-identical to those of aaedc8d; ECO rounds 5 and 6, finishing, sign-off and the own checks are still to run. Only round 6 has changed since aaedc8d (its diodes are now placed by rule), and a preview of it on the round-5 database of aaedc8d passed every sign-off check but record, whose two bench figures moved with the shorter bench (setup +0.191 ns, hold +0.057 ns; runs/clean_run.rst). Until these have run, the figures below are those of aaedc8d and signoff/pending is empty, because no sign-off run of the clean build has failed yet. The RTL is frozen at commit 14e2fb6, and the outline, core and supply taps are fixed figures (*Loddon-ASE plan*, section "Floorplan").
 
 Targets
 -------
