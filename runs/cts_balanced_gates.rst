@@ -1,6 +1,8 @@
 Clock tree on the closure placement: gates at their registers
 ==============================================================
 
+Recorded in commit 968f3df.
+
 The clock tree stage ran on the placement of the current RTL that met the
 placed budget (-0.345 ns, TNS -5.8 ns at slow with ideal clocks), with
 8,566 clk_core registers, 40 clock gates and 11 SRAMs. Each run below took

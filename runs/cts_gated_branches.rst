@@ -1,6 +1,8 @@
 Clock tree on the first full placement: gated branches
 =======================================================
 
+Recorded in commit db1d3f7.
+
 The clock tree stage ran on the first placement of the full netlist with two
 butterflies (7,702 clk_core registers, 129 clk_reg registers, 40 clock gates,
 11 SRAMs). The placement itself missed setup by 1.64 ns at the slow corner

@@ -1,6 +1,8 @@
 Floorplan check on a flipped macro
 ==================================
 
+Recorded in commit 29d8bce.
+
 ``scripts/check_floorplan.py`` was run on a copy of the trial placement in which
 grid 1 bank 2 had been turned from MX to R0, so that its pins faced the south edge.
 It failed, as it must::

@@ -1,6 +1,8 @@
 Flow checks on bad inputs
 =========================
 
+Recorded in commit 29d8bce.
+
 CI stops the flow on a constraint that matches nothing, an unconstrained endpoint,
 an illegal macro or an unconnected supply. Each of these was planted once in a copy
 of the placed database or of the constraints, and ``flow/scripts/run_stage.sh check``

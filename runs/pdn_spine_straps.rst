@@ -1,6 +1,8 @@
 Power grid: Metal5 straps in the spine
 ======================================
 
+Recorded in commit 29d8bce.
+
 The plan puts horizontal Metal5 straps both over the SRAM rows and across the
 logic spine. With the Metal5 straps in the core grid (3 um wide, 45.36 um pitch),
 pdngen stopped on the trial floorplan::

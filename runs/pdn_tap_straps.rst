@@ -1,6 +1,8 @@
 Power grid: tap straps, spine straps and rail stubs
 ===================================================
 
+Recorded in commit 3b75d46.
+
 The first grid had Metal1 rails, Metal5 straps over the SRAMs only and 4 um
 TopMetal1 straps at a pitch of W / 40, joined to the rails by via stacks. On the
 trial placement, with the workload activity and the five taps per rail as the

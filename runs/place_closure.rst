@@ -1,6 +1,8 @@
 Placement closure
 =================
 
+Recorded in commit 2930eb2.
+
 The first floorplan placed at -1.07 ns (TNS -276 ns) at the slow corner, with scan
 flops, clock gates, 5% derates, uncertainty and ideal clocks. The target for the
 trial netlist is 5% of the period (-0.36 ns). We changed the constraints, the chain

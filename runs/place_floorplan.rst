@@ -1,6 +1,8 @@
 Placement on the first floorplan
 ================================
 
+Recorded in commit 29d8bce.
+
 This is the flow as CI runs it, on the RTL listed in design.json (46,342 logic
 cells, 7,737 flops, two butterfly units): synthesis, floorplan, scan replacement,
 power grid, global placement with chain stitching, electrical and bounded setup

@@ -1,6 +1,8 @@
 Trial placement
 ===============
 
+Recorded in commit 29d8bce.
+
 The first integrated netlist (two butterfly units, 7,831 flops) was taken through
 the floorplan, scan replacement, power grid, global placement, chain stitching,
 electrical repair and detailed placement. Timing is at the slow corner with scan

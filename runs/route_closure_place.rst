@@ -1,6 +1,8 @@
 Routing of the balanced tree on the closure placement
 =====================================================
 
+Recorded in commit ab5af20.
+
 The database of the balanced tree without leaf repeaters (see the record on
 balanced gates) went through detailed routing and the finishing stage, with
 the ECO stage left out. Detailed routing took 34 minutes on 6 threads and

@@ -1,6 +1,8 @@
 Routing and hand-off views on the first full placement
 ======================================================
 
+Recorded in commit db1d3f7.
+
 The database of the clock tree run (see the record on gated branches) went
 through global routing, detailed routing and the finishing stage, with the
 ECO stage left out. Each stage ran on 7 threads.

@@ -1,6 +1,8 @@
 First sign-off run on a routed trial
 ====================================
 
+Recorded in commit ab5af20.
+
 We ran the whole ``signoff run`` on the first routed database (the trial
 placement of an earlier RTL, routed with the first clock-tree script), to find
 the faults that only a full run shows before the final run. The RTL had moved

@@ -1,6 +1,8 @@
 First synthesis: butterfly count
 ================================
 
+Recorded in commit 29d8bce.
+
 The first synthesis of the integrated RTL was run twice, once for each value of
 NUM_BUTTERFLIES, from one copy of rtl/ so that both saw the same source. Both used
 the flow's settings (read_slang, slow-corner Liberty, ABC's area script). Logic

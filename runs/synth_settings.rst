@@ -1,6 +1,8 @@
 Synthesis settings: ABC script and hierarchy
 ============================================
 
+Recorded in commit 2930eb2.
+
 Both runs used the RTL of the first floorplan record (46,342 logic cells, two
 butterfly units) and changed one synthesis setting each. Logic cells are counted as
 in the first synthesis record. Cell area is the standard-cell area once the flow has
