@@ -9,7 +9,7 @@ SLOW_SPEF ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
 TYPICAL_SPEF ?= $(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef
 
 .PHONY: checks checks-ci check-scan check-xprop check-xprop-synth check-em-supply check-em-clock \
-	check-ir-rows check-loop check-faults
+	check-ir-rows check-loop check-bist-fault check-bist-fault-final check-faults
 
 # Each check keeps its console report in $(CHECKS)/NAME.log, which the
 # hand-off collects.
@@ -18,10 +18,11 @@ logged = mkdir -p $(CHECKS); $(1) > $(CHECKS)/$(2).log 2>&1; status=$$?; cat $(C
 # SIGNOFF RUN
 # The electromigration and IR scripts read what a full signoff run leaves in
 # SIGNOFF_OUT, so they follow it in make signoff.
-checks: check-scan check-xprop check-em-supply check-em-clock check-ir-rows check-loop
+checks: check-scan check-xprop check-em-supply check-em-clock check-ir-rows check-loop check-bist-fault \
+	check-bist-fault-final
 
 # CI
-checks-ci: check-loop check-xprop-synth
+checks-ci: check-loop check-xprop-synth check-bist-fault
 
 # SCAN AND RESET
 check-scan:
@@ -47,6 +48,15 @@ check-ir-rows:
 check-loop:
 	$(call logged,$(PYTHON) scripts/loop_latency.py --work $(CHECKS)/loop,loop)
 
+# BIST WITH A FAULTY MACRO
+# The kit's SRAM models never fail, so sign-off's bench cannot see which
+# macro STATUS names. These runs hold one read-data bit of a macro at 1.
+check-bist-fault:
+	$(call logged,$(PYTHON) scripts/bist_fault.py --work $(CHECKS)/bist_fault,bist_fault)
+
+check-bist-fault-final:
+	$(call logged,$(PYTHON) scripts/bist_fault.py --netlist $(BUILD)/10_final.v --work $(CHECKS)/bist_fault_final,bist_fault_final)
+
 # PLANTED FAULTS
 # Each check must fail on its fault with its own verdict, not with a crash.
 expect_fail = $(1) > $(CHECKS)/$(2).log 2>&1; status=$$?; cat $(CHECKS)/$(2).log | tail -3; \
@@ -66,3 +76,5 @@ check-faults:
 		--work $(CHECKS)/fault_em_clock --fault tests/faults/em_clock_heavy_trunk.txt,fault_em_clock,^FAIL em_clock: .* derated limit)
 	$(call expect_fail,$(PYTHON) scripts/loop_latency.py --work $(CHECKS)/fault_loop \
 		--patch tests/faults/loop_extra_stage.patch,fault_loop,^FAIL loop_latency: loop_edges 9)
+	$(call expect_fail,$(PYTHON) scripts/bist_fault.py --macro grid0_bank1 --mutant tests/faults/bist_fail_bank_dropped.patch \
+		--work $(CHECKS)/fault_bist,fault_bist,^FAIL bist_fault: grid0_bank1 not named alone)
