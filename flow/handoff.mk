@@ -28,7 +28,7 @@ HANDOFF_INPUTS = $(addprefix $(BUILD)/,$(VIEW_FILES) 10_final.odb) \
 	  $(addprefix $(SIGNOFF_OUT)/timing/$(mode)/$(corner)/,$(TIMING_REPORTS) effective.sdc))) \
 	$(CHECKS)/scan/run.log $(CHECKS)/ir_rows/ir_fft_rows.log \
 	$(CHECKS)/em_supply/supply_shapes.txt $(CHECKS)/em_clock/em_clock.log \
-	$(CHECKS)/em_supply.log $(CHECKS)/em_clock.log
+	$(CHECKS)/em_supply.log $(CHECKS)/em_clock.log $(CHECKS)/bist_fault_final.log
 
 # Mode, corner, sign-off corner and parasitics of each port-slack session
 PORT_SESSIONS = $(foreach mode,$(SIGNOFF_MODES),$(mode):slow:slow_1p08V_125C:10_final_slow.spef \
@@ -80,6 +80,7 @@ Electromigration
 Simulation on the final netlist
   simulation/scan_shift.log          scan shift through the eight chains
   simulation/gatesim/run.test=TEST.SEED.log  sign-off's testbench runs, the BIST runs among them
+  simulation/bist_fault.log          BIST with one faulty macro in each grid, STATUS naming that macro alone
 
   logs/                              sessions of this collection
 
@@ -155,6 +156,7 @@ handoff-collect:
 
 # SIMULATION
 	cp $(CHECKS)/scan/run.log $(HANDOFF_NEW)/simulation/scan_shift.log
+	cp $(CHECKS)/bist_fault_final.log $(HANDOFF_NEW)/simulation/bist_fault.log
 	cp $(SIGNOFF_OUT)/gatesim/final/run.test=*.log $(HANDOFF_NEW)/simulation/gatesim/
 
 # INDEX AND SWAP

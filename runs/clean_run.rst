@@ -43,6 +43,11 @@ ECO round 1         75 min     identical; setup -1.102 ns, hold +0.023 ns
 ECO round 2         70 min     identical; setup -0.708 ns, hold -0.049 ns
 ECO round 3         60 min     identical; setup +0.043 ns, hold +0.030 ns
 ECO round 4         60 min     identical; setup -0.127 ns, hold +0.052 ns
+ECO round 5         30 min     identical; setup +0.095 ns, hold +0.056 ns
+ECO round 6         31 min     identical to the preview below; setup
+                               +0.191 ns, hold +0.057 ns
+finish, views, GDS  5 min      netlist, DEF, LEF and Liberty identical to
+                               the preview's
 =================== ========== ============================================
 
 Synthesis gave 45,673 logic cells and 8,695 flip-flops, as before. The
