@@ -68,14 +68,14 @@ The plan of Loddon-ASE was reviewed against the requirements by working concrete
      - high
      - Segment currents are multiplied by 1.25 and converted to mA before the comparison. Each tap's straps are sized for its own current.
      - scripts/em_supply.py on the routed design, and a run that fails on a planted segment
-     - passes on the routed design of the final run (95.5% of the limit on the worst layer); fails on a planted segment (earlier run)
+     - passes on the clean run of commit 8286fd4 (96.4% of the limit on the worst layer); fails on a planted segment (make check-faults on the same build)
 
    * - R9
      - The farthest bank pin is 1.9 mm from the butterflies, and the one spare loop edge covered only one of the two crossbar crossings, so staging both gave 9 edges.
      - medium
      - A one-cycle crossing is a placement target. The fallback stages both crossings and merges add and subtract into the first multiply stage, 8 edges.
      - placed and routed slack on the crossbar paths at the slow corner, loop latency assertion in ase_fft
-     - placed slack -0.13 ns; routed setup met at sign-off after the six-round ECO stage (+0.199 ns at slow, worst path in butterfly 0's imaginary-part adder); loop latency 7 edges
+     - placed slack -0.13 ns; routed setup met at the clean sign-off after the six-round ECO stage (+0.191 ns at slow; the butterfly paths are no longer the worst); loop latency 7 edges
 
    * - R10
      - The channel map sat under the north centre gap, so the clk_core trunk and the input nets could not pass it on Metal1 to Metal4.
@@ -96,7 +96,7 @@ The plan of Loddon-ASE was reviewed against the requirements by working concrete
      - medium
      - Capture registers lie in a row along each bank's pin edge, and the SRAM clock pins get a designed early offset.
      - placed and routed read-path and address-hold slack at every corner
-     - hold met at sign-off of the final run at every corner in both modes (+0.050 ns at fast); setup met (+0.199 ns at slow); SRAM output loads within 87% of their limit after their buffers
+     - hold met at the clean sign-off at every corner in both modes (+0.057 ns at fast); setup met (+0.191 ns at slow); worst SRAM output load 53.7 of 64 fF at typical
 
    * - R13
      - Default ABC settings on this kit give about one buffer per logic cell, so a raw cell count misleads the butterfly decision.
@@ -145,7 +145,7 @@ The plan of Loddon-ASE was reviewed against the requirements by working concrete
      - medium
      - Static drop is also run with the activity of one FFT on grid 0 and then on grid 1, each against 1.6%, and the row straps are sized for it. Electromigration keeps the run average.
      - scripts/ir_fft_rows.py on the routed design
-     - passes on the routed design of aaedc8d (0.53%)
+     - passes on the clean run of commit 8286fd4 (0.53%)
 
    * - S3
      - The source sends 100 beats and pauses, and software starts BIST, which overwrites that snapshot buffer. The last 92 beats then complete a well-framed snapshot of march data, and false detections leave with a real range and Doppler tag.
@@ -167,21 +167,21 @@ The plan of Loddon-ASE was reviewed against the requirements by working concrete
      - high
      - Every stage runs on a fixed thread count (8, placement 4). NUM_CORES sets only the sign-off run and the checks.
      - the clean run from an empty build, compared stage by stage with aaedc8d
-     - synthesis to ECO round 4 byte-identical; rounds 5 and 6 still to run (runs/clean_run.rst)
+     - every stage byte-identical to aaedc8d up to ECO round 5, and round 6 identical to its preview; SIGNOFF PASS (runs/clean_run.rst)
 
    * - T3
      - ECO round 6 protected seven pins named from the GDS of an earlier commit, one of them the generated instance hold16190, which a clean run need not create.
      - high
      - The round places its diodes by a rule found by query on the database that it loads: every SRAM input whose net spans 150 um or more.
      - round 6 on the round-5 database of aaedc8d (stopped before routing), then round 6 of the clean run
-     - 311 diodes, 15 cells moved; a preview of the round with finish and sign-off passed every check but record, which failed on two bench figures that the shorter bench moved (setup +0.191 ns); the clean run's round 6 not yet run
+     - 311 diodes, 15 cells moved; the clean run's round 6 gave the same database as the preview, and its sign-off passed (setup +0.191 ns, antenna 0 nets)
 
    * - T4
      - The strict antenna probe ran a modified copy of the kit's antenna deck, which amounts to a second check of what sign-off's antenna check judges.
      - medium
      - The probe is withdrawn and its record kept. Long SRAM input nets get diodes by rule (T3), and antennas are judged by sign-off alone. The README lists the weakness of the kit's deck.
      - sign-off's antenna check on the clean run
-     - pending the clean run
+     - passes, 0 nets (runs/clean_run.rst)
 
    * - T5
      - The kit's extra DRC rules had never been run on the block, since sign-off leaves them out above 10,000 cells.
@@ -193,8 +193,8 @@ The plan of Loddon-ASE was reviewed against the requirements by working concrete
    * - T6
      - Mutant 21 (STATUS.BIST_FAIL leaves out grid 0 bank 1) survives, because the kit's SRAM models never fail.
      - low
-     - A bench with a forced read-data bit at the macro pin was tried. It kills the mutant, but sign-off's design check forbids a bench that reaches inside the design, and a fault-injecting SRAM model would replace the kit's model in every sign-off simulation.
-     - a trial bench on RTL and on the mutant netlist, not kept and not recorded
-     - mutant 21 listed as a survivor in the README
+     - Sign-off's design check forbids a bench that reaches inside the design, and a fault-injecting SRAM model would replace the kit's model in every sign-off simulation. An own check outside sign-off, scripts/bist_fault.py, holds one read-data bit of a macro at 1 from outside the bench and checks that STATUS names that macro alone.
+     - make check-bist-fault and check-bist-fault-final (grid 0 bank 1 and grid 1 bank 2, RTL and final netlist); make check-faults with a patch that reproduces the mutant
+     - passes on the RTL and the final netlist of the clean run, and fails on the mutant's patch; mutant 21 still counts as a survivor in sign-off's mutant run
 
-The status column gives the latest run of each covering test. Routed and extracted figures come from the sign-off of commit aaedc8d unless the row names another run.
+The status column gives the latest run of each covering test. Routed and extracted figures come from the clean ``make signoff`` of commit 8286fd4 (release 1.0) unless the row names another run.

@@ -3,7 +3,7 @@ Loddon-ASE integration notes
 
 Loddon-ASE (``loddon_ase``) is the azimuth-elevation angle spectrum engine of the imaging-radar processor. It sits in a row of blocks between the range-Doppler processor to the north and the point-cloud post-processor to the south. Snapshots come in on the north edge, and detection records and the register port leave on the south edge. These notes give what chip integration needs to place, feed, clock, reset and test the block. The ports and registers themselves are specified in *Loddon-ASE interface*.
 
-The pin, tap, clock and scan tables below are generated from the layout of one build by ``scripts/integration_tables.py``, which reads the build folder, the sign-off output and our own check results of that build. Each table names the commit of its build. The command that made them is on the first line of the generated file, and they are regenerated for every new build.
+The pin, tap, clock and scan tables below are generated from the layout of one build by ``scripts/integration_tables.py``, which reads the build folder, the sign-off output and our own check results of that build. Each table names the commit of its build, which is the last commit that changed the layout's sources. For release 1.0 that is 69e7131, and the same build was signed off as commit 8286fd4. The command that made them is on the first line of the generated file, and they are regenerated for every new build.
 
 Outline and layers
 ------------------
@@ -56,7 +56,7 @@ The part is qualified to AEC-Q100 grade 1 for a 15-year mission at 125 C junctio
 - Every supply strap and via stays within 70% of the derated limit at 1.25 times the peak-workload current.
 - Every clock-trunk net stays within the derated limit on its average current.
 
-In the build of commit aaedc8d the worst supply layer reached 95.5% of its limit and the worst trunk net 33.8%.
+In the clean ``make signoff`` of commit 8286fd4 (release 1.0) the worst supply layer reached 96.4% of its limit and the worst trunk net 34.4%.
 
 The chip's grid serves the same part and mission, so its straps and vias must be held to the derated limit at least. This includes the TopVia2 cuts onto the tap pins, whose counts in the tap table follow the block's own supply rule.
 
@@ -222,6 +222,7 @@ Sign-off covers function, timing in both modes at the slow, typical and fast cor
 
 These are open at block level, though the block passed sign-off:
 
-- Hold at the fast corner is thin, +0.050 ns in the sign-off of commit aaedc8d, on a scan path from grid 0 bank 1 to an interpolator register.
+- Hold at the fast corner is thin, +0.057 ns in the sign-off of release 1.0, from the THRESHOLD register to a held column register of the peak unit.
+- Load margins are thin at the slow corner. A read-data register of grid 1 bank 1 drives 298.7 fF against its limit of 300 fF, and an SRAM BIST data input sees 0.575 ns of slew against 0.595 ns.
 - The flow's own report counts antenna diodes as fanout and shows five clock pins over 8. Sign-off counts diodes as capacitance and passes.
-- Three RTL mutants survive the testbench, and no test at the ports can catch them with the kit's fault-free SRAM models. The twelve testbench runs take about 53 s together, above the 40 s that sign-off recommends.
+- Three RTL mutants survive sign-off's mutant run, because its testbench runs the kit's fault-free SRAM models. One of them (STATUS.BIST_FAIL leaving out grid 0 bank 1) is caught by our own BIST check with a faulty macro. The twelve testbench runs took 60 s together in the release sign-off, above the 40 s that sign-off recommends.

@@ -177,7 +177,7 @@ supply taps, y               463.60 um
 
 The rows snap the requested core to the site grid, which is why the built core is one row short of the requested one. The floorplan stage prints the utilization that the netlist gives on this core (51.6% at freeze). Each rail's tap pin lies 7.6 um (9.84 um at the centre tap) to one side of the tap position, as :doc:`integration` lists.
 
-The 52% is the utilization at the floorplan, macros included. Scan, the clock tree and repair then add 25 to 35% of the cell area, which brings the placed figure to about 57 to 60% (60.0% routed in the sign-off of commit aaedc8d). Later figures are reported and not held to 52%.
+The 52% is the utilization at the floorplan, macros included. Scan, the clock tree and repair then add 25 to 35% of the cell area, which brings the placed figure to about 57 to 60% (60.1% routed in the clean ``make signoff`` of commit 8286fd4). Later figures are reported and not held to 52%.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -278,22 +278,24 @@ Clock tree
 
 The clk_core pin is at the north centre. The trunk runs down the centre column to the middle of the spine and then east and west along the spine to the banks. Its buffers are placed by script, and its nets use a non-default rule of twice the minimum width and spacing. Below the trunk, clock tree synthesis builds the leaves in clusters of at most 8, the Liberty fanout limit. The SRAM clock pins take their early offset from taps on the trunk, ahead of the register leaves. clk_reg has a small tree of its own at the south centre.
 
-The measured tree of commit aaedc8d, with each pin's arrival taken midway between its early and late value and the SRAM clock pins kept apart from the registers, is:
+The measured tree of the clean ``make signoff`` of commit 8286fd4, with each pin's arrival taken midway between its early and late value and the SRAM clock pins kept apart from the registers, is:
 
 ========= ======== =============== ============= ========================
 clock     corner   insertion (ns)  skew (ns)     SRAM pins early by (ns)
 ========= ======== =============== ============= ========================
-clk_core  slow     2.086           0.677         0.900
-clk_core  typical  1.312           0.479         0.557
-clk_core  fast     0.881           0.361         0.368
-clk_reg   slow     0.914           0.050         none
-clk_reg   typical  0.566           0.025         none
-clk_reg   fast     0.370           0.017         none
+clk_core  slow     2.089           0.702         0.901
+clk_core  typical  1.316           0.495         0.558
+clk_core  fast     0.885           0.372         0.369
+clk_reg   slow     0.912           0.046         none
+clk_reg   typical  0.565           0.023         none
+clk_reg   fast     0.369           0.015         none
 ========= ======== =============== ============= ========================
 
-The skew is that of the register clock pins only. Sign-off counts it the same way, and its figure at slow (0.68 ns) is the one above. The designed SRAM offset is not part of it. With the SRAM pins counted the spread would be about 1.4 ns.
+The skew is that of the register clock pins only. Sign-off counts it the same way, and its figure at slow (0.70 ns) is the one above. The designed SRAM offset is not part of it. With the SRAM pins counted the spread would be about 1.4 ns.
 
-The 0.68 ns at slow comes from the leaf trees, not from the trunk or the offset. Both ends lie in one tap tree (west tap 3). The latest registers are 28 in the interpolator behind a leaf repeater that the tree builder put on 381 fF of wire, where the next stage takes 0.57 ns against about 0.15 ns for a normal leaf stage. The earliest are registers that hang on a level-4 buffer of the same tree. Without the 1,990 registers behind the 73 long-leaf repeaters the spread is 0.45 ns, and the means of the tap and gated branches lie within 0.34 ns of each other. The worst setup path (butterfly 0, w_re_add[0] to imag_partial[26]) has 0.22 ns of skew against it at sign-off. Taken midway it is 0.005 ns, so nearly all of it is the 5% derate on a clock path of 2.1 ns, of which sign-off credits 0.075 ns back as common path. We keep the tree as it is, since setup was met with it at the sign-off of commit aaedc8d (+0.199 ns at slow).
+The 0.70 ns at slow comes from the leaf trees, not from the trunk or the offset. The latest registers are in the interpolator, behind a leaf repeater that the tree builder put on a long wire (381 fF in the build of commit aaedc8d, whose tree is the same up to the last ECO round), where the next stage takes 0.57 ns against about 0.15 ns for a normal leaf stage. The earliest are registers of the peak unit that hang on a level-4 buffer. In aaedc8d, without the 1,990 registers behind the 73 long-leaf repeaters, the spread was 0.45 ns, and the means of the tap and gated branches lay within 0.34 ns of each other.
+
+The worst setup path of the clean run runs from u_det_out.read_pointer[1] to m_det_data[34], whose register sits behind the gated output clock. Its launch arrives at 1.997 to 2.207 ns and its capture at 1.826 to 2.018 ns (early to late), so the report counts 0.38 ns of skew against it, of which 0.18 ns remains when both are taken midway. The rest is the 5% derate on a clock path of about 2.1 ns. We keep the tree as it is, since setup is met with it (+0.191 ns at slow).
 
 The figures come from ``scripts/clock_latency.tcl``, one corner per session, through ``scripts/integration_tables.py``.
 

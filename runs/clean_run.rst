@@ -17,11 +17,17 @@ The run started at commit 69e7131 with build/ a link to an empty folder:
 
 That commit fixes the outline and the taps as figures, runs every stage on a
 fixed thread count (8, placement 4) and lets the last ECO round find its diode
-sites by query instead of naming pins from an earlier GDS. Commits after it
-change only the bench, documents, the hand-off package and the checks' log
-files. The flow stages depend on content stamps of their sources, so a stage
-whose sources did not change is not rebuilt when the run goes on at a later
-commit, and this record names every commit at which the run went on.
+sites by query instead of naming pins from an earlier GDS. The run spanned two
+sessions on its saved databases. Synthesis to ECO round 4 ran at 69e7131, and
+the same command went on at af67726 from round 5. The sign-off run started at
+af67726 and the own checks at 8286fd4, which added the BIST check with a faulty
+macro. At 8286fd4 every file that a step of the run read has the content that
+the step used. Git shows no change under flow/scripts, flow/constraints,
+flow/config.mk, flow/stages.mk or rtl/ since 69e7131, and none in design.json,
+tb/, signoff/ or the fault patch since af67726. The stages depend on content
+stamps of their sources, so none was rebuilt when the run went on. The run is
+therefore the ``make signoff`` of commit 8286fd4, and its figures are quoted as
+such.
 
 Stages compared with aaedc8d
 ----------------------------
@@ -71,18 +77,53 @@ round 3 on its incremental global route (34 long-wire buffers, setup +0.043
 ns and hold +0.030 ns, 2 slew and 3 capacitance pins over), and round 4
 (setup -0.127 ns, hold +0.052 ns).
 
-Preview of the last round
--------------------------
+Sign-off
+--------
 
-Round 5 has the same script as in aaedc8d, so the clean run is
-expected to reach the round-5 database of aaedc8d byte for byte. Only round 6
-has changed, so we ran it, finish, GDS and a full ``signoff run`` on a copy of
-that round-5 database while the clean run went on (scripts of commit
-0a28303, 8 threads, outside the build folder; not in runs.csv). The table
-gives sign-off's figures:
+Round 5 reached the round-5 database of aaedc8d byte for byte, and round 6
+reached the database of the preview below byte for byte. The netlist, DEF, LEF
+and Liberty views of the finish stage were identical to the preview's, and the
+GDS differed only in its time stamp (KLayout's layout compare found no
+difference). ``signoff run --record`` then gave:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 235 s
+   PASS  slack        39 of 39 items passed, 287 s
+   PASS  electrical   19 of 19 items passed, 279 s
+   PASS  gatesim      24 of 24 items passed, 751 s
+   PASS  ir           2 of 2 items passed, 889 s
+   PASS  lvs          12 of 12 items passed, 1053 s
+   PASS  drc          3 of 3 items passed, 1104 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS loddon_ase: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+The own checks, on the same database and sign-off output:
+
+.. code-block:: text
+
+   PASS scan_shift: 8 of 8 chains shift exactly their length over 1481 cycles, no SRAM enable during shift on 11 macros
+   PASS xprop_reset: 11 of 11 control outputs known for 1000 clk_core cycles after both resets
+   PASS em_supply: 96.4% of the supply limit at 1.25 x peak on the worst layer
+   PASS em_clock: 133 trunk nets, worst 34.4% of the derated limit (61.4% of 0.28 x LEF)
+   PASS ir_fft_rows: 0.53% worst drop with one grid's FFT, limit 1.6%
+   PASS loop_latency: loop_edges 7, limit 8
+   PASS bist_fault: grid0_bank1 named alone in STATUS (BIST_FAIL_MACRO = 0x002)
+   PASS bist_fault: grid1_bank2 named alone in STATUS (BIST_FAIL_MACRO = 0x040)
+
+The last two lines came twice, once on the RTL and once on the final netlist.
+``make signoff`` ended without an error. The stages, sign-off and checks took about
+7 hours and 25 minutes in all, of which the six ECO rounds took 5 and a half.
+
+Compared with aaedc8d
+---------------------
+
+Only the last ECO round changed, so the figures moved only through it. Its 311
+diodes and the cells that they pushed aside cost 8 ps of setup at slow and
+gave 7 ps of hold at fast.
 
 ========================== ====================== ======================
-figure                     aaedc8d sign-off       preview of round 6
+figure (sign-off)          aaedc8d                clean run, 8286fd4
 ========================== ====================== ======================
 diodes at SRAM inputs      7 (named pins)         311 (by net span)
 setup slow / typ / fast    +0.199 / +1.817 /      +0.191 / +1.780 /
@@ -92,17 +133,44 @@ hold slow / typ / fast     +0.154 / +0.098 /      +0.160 / +0.104 /
                            +0.050 ns              +0.057 ns
 power                      106.3 mW               107.7 mW
 IR drop                    0.31%                  0.32%
-clk_core skew, slow        0.68 ns                0.70 ns
+clk_core latency, skew     2.086 ns, 0.68 ns      2.089 ns, 0.70 ns
 register clock-pin slew    123.5 ps               125.1 ps
-utilization                60.0%                  60.1%
+port skew                  0.225 ns               0.224 ns
+cell area, utilization     1,103,206 um2, 60.0%   1,104,942 um2, 60.1%
+supply EM, clock EM        95.5%, 33.8%           96.4%, 34.4%
 DRC, LVS, antenna          pass                   pass
 ========================== ====================== ======================
 
-The preview passed 30 checks and failed one, record, on two figures that the
-shorter bench moved (bench_steady_from_ns 151,860 against 167,861 recorded,
-and bench_steady_to_ns). The clean run's ``signoff run --record`` writes the
-new figures, so this is not a miss of the design. The round's own log, on
-the ECO stage's own extraction:
+The worst paths of each corner, from sign-off's reports:
+
+========== ======== ============ ======= =============================================================
+mode       corner   check        slack   path
+========== ======== ============ ======= =============================================================
+func       slow     setup        +0.191  u_det_out.read_pointer[1] to m_det_data[34]
+func       slow     hold         +0.160  snapshot buffer 0 write_data_q[18] to its macro
+func       typ      setup        +1.780  input s_axis_tvalid to u_rx.rx_tuser[17]
+func       typ      hold         +0.104  snapshot buffer 0 write_data_q[18] to its macro
+func       fast     setup        +2.600  input s_axis_tvalid to u_rx.rx_tuser[17]
+func       fast     hold         +0.057  u_agent.cfg_threshold[4] to u_peak.held_first[365]
+shift      slow     setup        +2.922  input rst_core_n to u_bist.address[1]
+shift      slow     hold         +0.173  u_det_out entry 3 data[44] to u_interp step 7 half_az[4]
+shift      typ      setup        +4.576  input rst_core_n to u_bist.address[7]
+shift      typ      hold         +0.107  u_det_out entry 3 data[44] to u_interp step 7 half_az[4]
+shift      fast     setup        +5.514  input rst_core_n to u_bist.address[7]
+shift      fast     hold         +0.057  u_agent.cfg_threshold[4] to u_peak.held_first[365]
+========== ======== ============ ======= =============================================================
+
+Preview of the last round
+-------------------------
+
+Before the clean run reached round 6, we ran the new round, finish, GDS and a
+full ``signoff run`` on a copy of the round-5 database of aaedc8d (scripts of
+commit 0a28303, 8 threads, outside the build folder; not in runs.csv). Its
+databases turned out identical to the clean run's, and its sign-off figures
+equal those above. It failed only record, on two figures that the shorter
+bench had moved (bench_steady_from_ns 151,860 against 167,861 recorded, and
+bench_steady_to_ns), which the clean run's ``--record`` then wrote. The
+round's own log, on the ECO stage's own extraction:
 
 .. code-block:: text
 
@@ -114,9 +182,10 @@ the ECO stage's own extraction:
    slow   setup    0.191 ns  hold    0.160 ns  setup tns      0.000 ns
    fast   setup    2.510 ns  hold    0.057 ns  setup tns      0.000 ns
 
-Still to run
+Not run here
 ------------
 
-Rounds 5 and 6, finishing, the Liberty views, the GDS, ``signoff run --record``
-and the own checks of the clean run itself. The run goes on from its saved
-databases with the same command.
+The kit's extra DRC rules, the planted faults of the own checks, the hand-off
+collection and the release run ran on this build afterwards and have their own
+records (runs/drc_extra_rules.rst, runs/release_run.rst). Density was not run,
+and the block has no fill.

@@ -179,3 +179,6 @@ Not checked
 - No fix was made. A chip-level timing run with these views must allow 0.4 ns
   at slow on the inputs (the largest gap, setup on clk_core), or time the
   block flat from its netlist and SPEF.
+- The views of the clean ``make signoff`` of commit 8286fd4, which is release
+  1.0, were not read back. They differ from those of aaedc8d through the last
+  ECO round only.

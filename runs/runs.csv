@@ -64,3 +64,6 @@ clean_69e7131,eco,-0.708,-1.61,-0.049,0,0,,clean_run.rst
 clean_69e7131,eco,0.043,0.00,0.030,0,0,,clean_run.rst
 drc_extra_rules_preview_round6,drc,,,,,0,,drc_extra_rules.rst
 clean_69e7131,eco,-0.127,-0.24,0.052,0,0,,clean_run.rst
+clean_69e7131,eco,0.095,0.00,0.056,0,0,,clean_run.rst
+clean_69e7131,eco,0.191,0.00,0.057,0,0,,clean_run.rst
+clean_69e7131,signoff,0.191,0.00,0.057,0,0,2002179,clean_run.rst

@@ -451,6 +451,9 @@ def main():
     parser.add_argument("--commit", help="the build's commit, where its stamps match none")
     parser.add_argument("--work", type=Path, help="folder for the timing sessions' logs")
     arguments = parser.parse_args()
+    for name in ("build", "signoff", "checks", "out", "work"):
+        if getattr(arguments, name):
+            setattr(arguments, name, getattr(arguments, name).resolve())
 
     commit = arguments.commit or build_commit(arguments.build)
     work = arguments.work or Path(tempfile.mkdtemp(prefix="integration_tables_"))
