@@ -222,7 +222,7 @@ Sign-off covers function, timing in both modes at the slow, typical and fast cor
 
 These are open at block level, though the block passed sign-off:
 
-- Hold at the fast corner is thin, +0.057 ns in the sign-off of release 1.0, from the THRESHOLD register to a held column register of the peak unit.
+- Hold at the fast corner is thin, +0.057 ns in the sign-off of release 1.0, on a scan link from the THRESHOLD register to the scan input of a held column register of the peak unit.
 - Load margins are thin at the slow corner. A read-data register of grid 1 bank 1 drives 298.7 fF against its limit of 300 fF, and an SRAM BIST data input sees 0.575 ns of slew against 0.595 ns.
 - The flow's own report counts antenna diodes as fanout and shows five clock pins over 8. Sign-off counts diodes as capacitance and passes.
 - Three RTL mutants survive sign-off's mutant run, because its testbench runs the kit's fault-free SRAM models. One of them (STATUS.BIST_FAIL leaving out grid 0 bank 1) is caught by our own BIST check with a faulty macro. The twelve testbench runs took 60 s together in the release sign-off, above the 40 s that sign-off recommends.

@@ -182,3 +182,34 @@ Not checked
 - The views of the clean ``make signoff`` of commit 8286fd4, which is release
   1.0, were not read back. They differ from those of aaedc8d through the last
   ECO round only.
+
+Collection from the release build
+---------------------------------
+
+``make handoff BUILD=build/flow NUM_CORES=4`` ran on the build of the clean
+``make signoff`` of commit 8286fd4 (release 1.0), at commit fe0d1fa, and
+ended with status 0. Its ``layout`` step rebuilt nothing, and the collection
+found the database, GDS and constraints to be those that sign-off judged. The
+folder holds 126 files (354 MB) with an index:
+
+.. code-block:: text
+
+   Collected at commit fe0d1fa from:
+     build      .../build/flow, 10_final.odb sha256 d51f17b6b1f07928a50caf71297817814335c59a8fd68f02c9295a4f1f415557
+     sign-off   .../build/signoff/loddon_ase, verdict PASS
+
+The worst port slacks of its port reports, on the flow's SPEF of each corner:
+
+====== ====== ======================== ==========================
+mode   corner worst setup (ns)         worst hold (ns)
+====== ====== ======================== ==========================
+func   slow   +0.253 s_axis_tvalid     +0.262 s_axis_tuser[11]
+func   typ    +1.780 s_axis_tvalid     +0.145 s_axis_tuser[11]
+func   fast   +2.600 s_axis_tvalid     +0.079 s_axis_tuser[11]
+shift  slow   +2.922 rst_core_n        +0.262 s_axis_tuser[11]
+shift  typ    +4.576 rst_core_n        +0.145 s_axis_tuser[11]
+shift  fast   +5.514 rst_core_n        +0.079 s_axis_tuser[11]
+====== ====== ======================== ==========================
+
+At typical and fast the input setup figures equal sign-off's worst paths,
+which end at the same port.

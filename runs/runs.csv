@@ -67,3 +67,4 @@ clean_69e7131,eco,-0.127,-0.24,0.052,0,0,,clean_run.rst
 clean_69e7131,eco,0.095,0.00,0.056,0,0,,clean_run.rst
 clean_69e7131,eco,0.191,0.00,0.057,0,0,,clean_run.rst
 clean_69e7131,signoff,0.191,0.00,0.057,0,0,2002179,clean_run.rst
+release_8286fd4,signoff,0.191,0.00,0.057,0,0,2002179,release_run.rst
