@@ -91,7 +91,9 @@ floorplan-check: $(BUILD)/5_place.odb $(call stamp,scripts/check_floorplan.py)
 early: $(BUILD)/5_place.odb
 	signoff run signoff/loddon_ase.toml --early $(BUILD)/5_place.odb --out $(BUILD)/early -j $(NUM_CORES)
 
-ci-flow: place flow-check floorplan-check early
+# The loop check, the four-state reset on the synthesized netlist and the
+# BIST with a faulty macro on the RTL need no layout, so CI runs them too.
+ci-flow: place flow-check floorplan-check early checks-ci
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan of Loddon-ASE was reviewed against the requirements by working concrete cases through it, and only faults that could be shown were kept. Findings R1 to R17 come from the first review and S1 to S3 from a second one. T1 to T6 come from a review of the signed-off database of commit aaedc8d and of the flow that made it. Each failing case below was checked against the plan, which was then fixed as the table says. The plan in :doc:`plan` and the specification in :doc:`interface` carry the fixes.
+The plan of Loddon-ASE was reviewed against the requirements by working concrete cases through it, and only faults that could be shown were kept. Findings R1 to R17 come from the first review and S1 to S3 from a second one. T1 to T6 come from a review of the signed-off database of commit aaedc8d and of the flow that made it. Each failing case below was checked against the plan, which was then fixed as the table says. The plan in *Loddon-ASE plan* and the specification in *Loddon-ASE interface* carry the fixes.
 
 .. list-table::
    :header-rows: 1
@@ -75,7 +75,7 @@ The plan of Loddon-ASE was reviewed against the requirements by working concrete
      - medium
      - A one-cycle crossing is a placement target. The fallback stages both crossings and merges add and subtract into the first multiply stage, 8 edges.
      - placed and routed slack on the crossbar paths at the slow corner, loop latency assertion in ase_fft
-     - placed slack -0.13 ns; routed setup met at the clean sign-off after the six-round ECO stage (+0.191 ns at slow; the butterfly paths are no longer the worst); loop latency 7 edges
+     - placed slack -0.13 ns; routed setup met at the clean sign-off after the six-round ECO stage (+0.191 ns at slow; the worst path is no longer on the butterflies, and the crossbar paths' own slack was not extracted); loop latency 7 edges
 
    * - R10
      - The channel map sat under the north centre gap, so the clk_core trunk and the input nets could not pass it on Metal1 to Metal4.
@@ -96,14 +96,14 @@ The plan of Loddon-ASE was reviewed against the requirements by working concrete
      - medium
      - Capture registers lie in a row along each bank's pin edge, and the SRAM clock pins get a designed early offset.
      - placed and routed read-path and address-hold slack at every corner
-     - hold met at the clean sign-off at every corner in both modes (+0.057 ns at fast); setup met (+0.191 ns at slow); worst SRAM output load 53.7 of 64 fF at typical
+     - hold met at the clean sign-off at every corner in both modes (+0.057 ns at fast); setup met (+0.191 ns at slow); sign-off reports the worst load of each corner only, an SRAM output at 53.7 of 64 fF at typical and a register at 298.7 of 300 fF at slow
 
    * - R13
      - Default ABC settings on this kit give about one buffer per logic cell, so a raw cell count misleads the butterfly decision.
      - medium
      - Logic cells are counted with REMOVE_ABC_BUFFERS = 1, buffers and ties aside, for both settings. The ceiling stays at twice the estimate. The counts were 42,729 with two units and 33,765 with one. The count nearer 31,000 is one unit, but the specification accepts one unit only when synthesis runs over, two stay inside the 62,000 ceiling, and only two meet the specification's 3,000 cycles per detection, so two are kept.
      - first synthesis record in runs/ with both counts
-     - done (runs/synth_butterflies.rst)
+     - done (*First synthesis: butterfly count*)
 
    * - R14
      - Scaling by 1/2 in all ten stages is 2.4 bits more than the 7.6 bits of coherent gain of 192 channels, so rounding noise takes most of the array gain.
@@ -160,14 +160,14 @@ The plan of Loddon-ASE was reviewed against the requirements by working concrete
      - high
      - Die, core and tap centres are fixed figures in the floorplan and power-grid stages, with their derivation from 52% in the plan. The stage prints the utilization that the netlist gives.
      - floorplan, scan and power-grid stages on the synthesis database of aaedc8d, and the clean run
-     - byte-identical databases to before; the clean run's floorplan identical (runs/clean_run.rst)
+     - byte-identical databases to before; the clean run's floorplan identical (*Clean run of make signoff*)
 
    * - T2
      - Stages ran on NUM_CORES threads, so the same sources could give different databases, and repeated ECO rounds gave different slack (+0.023 and +0.043 ns for round 3).
      - high
      - Every stage runs on a fixed thread count (8, placement 4). NUM_CORES sets only the sign-off run and the checks.
      - the clean run from an empty build, compared stage by stage with aaedc8d
-     - every stage byte-identical to aaedc8d up to ECO round 5, and round 6 identical to its preview; SIGNOFF PASS (runs/clean_run.rst)
+     - every stage byte-identical to aaedc8d up to ECO round 5, and round 6 identical to its preview; SIGNOFF PASS (*Clean run of make signoff*)
 
    * - T3
      - ECO round 6 protected seven pins named from the GDS of an earlier commit, one of them the generated instance hold16190, which a clean run need not create.
@@ -181,13 +181,13 @@ The plan of Loddon-ASE was reviewed against the requirements by working concrete
      - medium
      - The probe is withdrawn and its record kept. Long SRAM input nets get diodes by rule (T3), and antennas are judged by sign-off alone. The README lists the weakness of the kit's deck.
      - sign-off's antenna check on the clean run
-     - passes, 0 nets (runs/clean_run.rst)
+     - passes, 0 nets (*Clean run of make signoff*)
 
    * - T5
      - The kit's extra DRC rules had never been run on the block, since sign-off leaves them out above 10,000 cells.
      - medium
      - One sign-off drc run with the extra rules included, on the final GDS.
-     - make drc-extra on the final GDS of aaedc8d (runs/drc_extra_rules.rst)
+     - make drc-extra on the final GDS of aaedc8d (*DRC with the kit's extra rules*)
      - passes, 862 rules and 0 markers, on the GDS of aaedc8d and on that of the preview of round 6; not yet run on the clean run's own GDS
 
    * - T6

@@ -177,8 +177,8 @@ The Makefile builds every view from a clean checkout. ``make handoff`` collects 
 ================ ========================================================================= ==================
 view             contents                                                                  target
 ================ ========================================================================= ==================
-package          every view below, sign-off's timing, power, IR and EM reports, and an      ``make handoff``
-                 index
+package          every view below, sign-off's timing, power and IR reports, our own EM     ``make handoff``
+                 and simulation results, and an index
 GDS              final layout, Metal1 to TopMetal1                                         ``make gds``
 LEF              abstract with the signal pins, the ten supply pins and obstructions       ``make lef``
 Liberty          slow, typical and fast, each written in a session of its own corner       ``make lib``
@@ -188,6 +188,8 @@ SDC              function-mode constraints as the flow wrote them               
 ================ ========================================================================= ==================
 
 The constraints of each mode in the package source sign-off's procedure for the mean clock arrival. The package also holds them as the timer held them at every sign-off corner, which any timer can read.
+
+The Liberty views carry no on-chip variation. Their arcs are nominal, while sign-off derates every cell and net by 5%, so a chip-level run with the views sees the block's ports up to 0.4 ns optimistic (setup at the clk_core inputs, slow corner). Such a run must allow 0.4 ns at slow on the inputs, or time the block flat from its netlist and SPEF. It must also propagate the clock and take the budgets from the mean arrival above, not from the insertion delays that the views carry.
 
 What the block expects of its neighbours
 ----------------------------------------
@@ -224,5 +226,5 @@ These are open at block level, though the block passed sign-off:
 
 - Hold at the fast corner is thin, +0.057 ns in the sign-off of release 1.0, on a scan link from the THRESHOLD register to the scan input of a held column register of the peak unit.
 - Load margins are thin at the slow corner. A read-data register of grid 1 bank 1 drives 298.7 fF against its limit of 300 fF, and an SRAM BIST data input sees 0.575 ns of slew against 0.595 ns.
-- The flow's own report counts antenna diodes as fanout and shows five clock pins over 8. Sign-off counts diodes as capacitance and passes.
-- Three RTL mutants survive sign-off's mutant run, because its testbench runs the kit's fault-free SRAM models. One of them (STATUS.BIST_FAIL leaving out grid 0 bank 1) is caught by our own BIST check with a faulty macro. The twelve testbench runs took 60 s together in the release sign-off, above the 40 s that sign-off recommends.
+- The flow's own final report counts antenna diodes as fanout and shows five pins over 8, the worst the clock buffer clk_core_gate_feed_4 at 14. Sign-off counts diodes as capacitance and passes.
+- Three RTL mutants survive sign-off's mutant run, because its testbench runs the kit's fault-free SRAM models. One of them (STATUS.BIST_FAIL leaving out grid 0 bank 1) is caught by our own BIST check with a faulty macro. The twelve testbench runs took 60 s together in the clean sign-off and 49 s in the release run, above the 40 s that sign-off recommends.

@@ -5,7 +5,7 @@ Loddon-ASE is the azimuth-elevation angle spectrum engine of an automotive imagi
 
 For every range-Doppler detection the block receives one calibrated snapshot of 192 virtual-array channels on its north edge. It places the channels on a 64 x 16 azimuth-elevation grid, runs a two-dimensional FFT in place, finds the 3x3 local maxima of the power above a programmable threshold, refines each maximum by parabolic interpolation and sends one 64-bit record per peak from its south edge. A register port on its own clock holds the configuration and the channel map.
 
-What is seen at the ports and registers, including framing errors, the tie and edge rules, resets and accesses that meet, is specified in :doc:`interface`. This plan covers how the block is built and laid out. The design review table is in :doc:`design_review`.
+What is seen at the ports and registers, including framing errors, the tie and edge rules, resets and accesses that meet, is specified in *Loddon-ASE interface*. This plan covers how the block is built and laid out. The design review table is in *Design review*.
 
 Units and schedule
 ------------------
@@ -101,7 +101,7 @@ The SRAM clock-to-output at the slow corner is 5.34 to 5.39 ns at realistic slew
 Arithmetic
 ~~~~~~~~~~
 
-I and Q are 16 bits, and so are the twiddles. The scatter unit halves the input, and stages 1 to 8 are scaled by 1/2 while stages 9 and 10 are not. :doc:`interface` gives the bound that keeps every stage inside 16 bits. The coherent gain of 192 channels is 7.6 bits, and this schedule keeps two bits that scaling all ten stages would lose (``model/ase_model.py --analysis``).
+I and Q are 16 bits, and so are the twiddles. The scatter unit halves the input, and stages 1 to 8 are scaled by 1/2 while stages 9 and 10 are not. *Loddon-ASE interface* gives the bound that keeps every stage inside 16 bits. The coherent gain of 192 channels is 7.6 bits, and this schedule keeps two bits that scaling all ten stages would lose (``model/ase_model.py --analysis``).
 
 Memories
 --------
@@ -175,7 +175,7 @@ supply taps, x               370.93, 1,112.78, 1,854.64, 2,596.50 and 3,338.35 u
 supply taps, y               463.60 um
 ============================ =======================================================
 
-The rows snap the requested core to the site grid, which is why the built core is one row short of the requested one. The floorplan stage prints the utilization that the netlist gives on this core (51.6% at freeze). Each rail's tap pin lies 7.6 um (9.84 um at the centre tap) to one side of the tap position, as :doc:`integration` lists.
+The rows snap the requested core to the site grid, which is why the built core is one row short of the requested one. The floorplan stage prints the utilization that the netlist gives on the requested core (51.6% at freeze, 51.8% on the core as built). Each rail's tap pin lies 7.6 um (9.84 um at the centre tap) to one side of the tap position, as *Loddon-ASE integration notes* lists.
 
 The 52% is the utilization at the floorplan, macros included. Scan, the clock tree and repair then add 25 to 35% of the cell area, which brings the placed figure to about 57 to 60% (60.1% routed in the clean ``make signoff`` of commit 8286fd4). Later figures are reported and not held to 52%.
 
@@ -219,7 +219,7 @@ south        m_det_*, clk_reg, rst_reg_n, reg_*, test_mode, scan_en,       163
 east, west   none
 ============ ============================================================= ======
 
-Signal pins lie in the centre gap of their edge, on Metal2. At a pitch of 0.96 um the 163 south pins take 157 um of the 200 um gap. The order along each edge is given in :doc:`integration`. The supply pins are described below.
+Signal pins lie in the centre gap of their edge, on Metal2. At a pitch of 0.96 um the 163 south pins take 157 um of the 200 um gap. The order along each edge is given in *Loddon-ASE integration notes*. The supply pins are described below.
 
 Power grid and electromigration
 -------------------------------
@@ -259,7 +259,7 @@ The average understates the grid rows. During its FFT each bank of the active gr
 Electromigration
 ~~~~~~~~~~~~~~~~
 
-Electromigration is judged at the run's average current, because each row's long-term current is that average. The limits start from the DC current density in the kit's technology LEF, which is halved for the mission profile (see :doc:`em_derating`). Supply straps and vias are held to 70% of the derated limit at 1.25 times the peak workload. Sign-off writes segment currents at the workload, so our script compares them with the last column.
+Electromigration is judged at the run's average current, because each row's long-term current is that average. The limits start from the DC current density in the kit's technology LEF, which is halved for the mission profile (see *Electromigration derating*). Supply straps and vias are held to 70% of the derated limit at 1.25 times the peak workload. Sign-off writes segment currents at the workload, so our script compares them with the last column.
 
 =============== ============ ============== ======================== ==========================
 layer           LEF limit    derated x 0.5  supply target, 1.25 x    same target at workload
@@ -293,9 +293,9 @@ clk_reg   fast     0.369           0.015         none
 
 The skew is that of the register clock pins only. Sign-off counts it the same way, and its figure at slow (0.70 ns) is the one above. The designed SRAM offset is not part of it. With the SRAM pins counted the spread would be about 1.4 ns.
 
-The 0.70 ns at slow comes from the leaf trees, not from the trunk or the offset. The latest registers are in the interpolator, behind a leaf repeater that the tree builder put on a long wire (381 fF in the build of commit aaedc8d, whose tree is the same up to the last ECO round), where the next stage takes 0.57 ns against about 0.15 ns for a normal leaf stage. The earliest are registers of the peak unit that hang on a level-4 buffer. In aaedc8d, without the 1,990 registers behind the 73 long-leaf repeaters, the spread was 0.45 ns, and the means of the tap and gated branches lay within 0.34 ns of each other.
+The 0.70 ns at slow comes from the leaf trees, not from the trunk or the offset. In the clean run the latest registers are again in the interpolator and the earliest in the peak unit. The causes below were traced on the build of commit aaedc8d and not traced again. The latest registers sit behind a leaf repeater that the tree builder put on a long wire (381 fF in the build of commit aaedc8d, whose tree is the same up to the last ECO round), where the next stage takes 0.57 ns against about 0.15 ns for a normal leaf stage. The earliest hang on a level-4 buffer. In aaedc8d, without the 1,990 registers behind the 73 long-leaf repeaters, the spread was 0.45 ns, and the means of the tap and gated branches lay within 0.34 ns of each other.
 
-The worst setup path of the clean run runs from u_det_out.read_pointer[1] to m_det_data[34], whose register sits behind the gated output clock. Its launch arrives at 1.997 to 2.207 ns and its capture at 1.826 to 2.018 ns (early to late), so the report counts 0.38 ns of skew against it, of which 0.18 ns remains when both are taken midway. The rest is the 5% derate on a clock path of about 2.1 ns. We keep the tree as it is, since setup is met with it (+0.191 ns at slow).
+The worst setup path of the clean run runs from u_det_out.read_pointer[1] to m_det_data[34], whose register sits behind the gated output clock. Its launch arrives at 1.997 to 2.207 ns and its capture at 1.826 to 2.018 ns (early to late), so the report counts 0.38 ns of skew against it, of which 0.18 ns remains when both are taken midway. The rest is the 5% derate on a clock path of about 2.1 ns, of which sign-off credits 0.04 ns back as common path. We keep the tree as it is, since setup is met with it (+0.191 ns at slow).
 
 The figures come from ``scripts/clock_latency.tcl``, one corner per session, through ``scripts/integration_tables.py``.
 

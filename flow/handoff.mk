@@ -14,12 +14,12 @@ spef: $(BUILD)/10_final.spef $(BUILD)/10_final_slow.spef $(BUILD)/10_final_fast.
 sdc: $(BUILD)/10_final.sdc
 
 # INPUTS
-# Recursive, because CHECKS and SIGNOFF_OUT are set by scripts/checks.mk,
-# which is read after this file.
 VIEW_FILES = loddon_ase.gds loddon_ase.lef $(foreach corner,$(VIEW_CORNERS),loddon_ase_$(corner).lib) \
 	10_final.v 10_final.spef 10_final_slow.spef 10_final_fast.spef
 TIMING_REPORTS = setup.rpt hold.rpt max_slew.rpt max_capacitance.rpt max_fanout.rpt
 TECH_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+# Recursive, because CHECKS and SIGNOFF_OUT are set by scripts/checks.mk,
+# which is read after this file.
 HANDOFF_INPUTS = $(addprefix $(BUILD)/,$(VIEW_FILES) 10_final.odb) \
 	flow/constraints/func.sdc flow/constraints/shift.sdc doc/em_derating.rst $(TECH_LEF) \
 	$(SIGNOFF_OUT)/report.json $(SIGNOFF_OUT)/power/instances.tsv $(SLOW_SPEF) \
@@ -44,6 +44,8 @@ Views
   loddon_ase_slow.lib                timing model at slow_1p08V_125C, max RC
   loddon_ase_typ.lib                 timing model at typ_1p20V_25C, nominal RC
   loddon_ase_fast.lib                timing model at fast_1p32V_m40C (SRAMs at m55C), min RC
+                                     The three models are nominal, without sign-off's 5% derates: allow
+                                     0.4 ns at slow on the inputs, or time the block flat from netlist and SPEF
   10_final.v                         final netlist without fill cells, for simulation and LVS at the next level
   10_final.spef                      parasitics, nominal RC
   10_final_slow.spef                 parasitics, max RC

@@ -8,7 +8,7 @@ The probe has been withdrawn. It ran a modified copy of the kit's deck, which
 amounts to a second check of what sign-off's antenna check already judges, so
 its script and make target were removed after commit 33048d4. This record
 stays as what it showed. The last ECO round now places a diode at every SRAM
-input whose net spans 150 um or more (runs/eco_rounds.rst, section "Antenna
+input whose net spans 150 um or more (*ECO rounds on extracted parasitics*, section "Antenna
 margin").
 
 Method
@@ -69,7 +69,7 @@ driver is joined by then.
 Fix
 ---
 
-ECO round 6 (runs/eco_rounds.rst, section "Antenna round") puts an
+ECO round 6 (*ECO rounds on extracted parasitics*, section "Antenna round") puts an
 sg13g2_antennanp on each of the seven nets beside the marked pin.
 
 On the final GDS of commit aaedc8d the probe ran in 37 minutes and failed

@@ -30,8 +30,15 @@ script of commit 5aa4f2e (4 threads):
    PASS bist_fault: grid1_bank2 named alone in STATUS (BIST_FAIL_MACRO = 0x040)
 
 The RTL build took 282 s and the netlist build 481 s, almost all of it C++
-compilation. Further RTL runs passed for grid 1 banks 0 and 3, snapshot
-buffer 1 and the map. With ``tests/faults/bist_fail_bank_dropped.patch``,
+compilation. Two more RTL runs, on the same build, passed for the other
+grid 1 banks that were tried:
+
+.. code-block:: text
+
+   PASS bist_fault: grid1_bank3 named alone in STATUS (BIST_FAIL_MACRO = 0x080)
+   PASS bist_fault: grid1_bank0 named alone in STATUS (BIST_FAIL_MACRO = 0x010)
+
+With ``tests/faults/bist_fail_bank_dropped.patch``,
 which makes the mutant's change in the RTL, the check fails as it must:
 
 .. code-block:: text
@@ -39,7 +46,7 @@ which makes the mutant's change in the RTL, the check fails as it must:
    FAIL bist_fault: grid0_bank1 not named alone in STATUS: BIST_FAIL 0, BIST_FAIL_MACRO = 0x002, expected BIST_FAIL 1 and 0x002
 
 The clean ``make signoff`` of commit 8286fd4 ran both checks on its own build
-and passed (runs/clean_run.rst).
+and passed (*Clean run of make signoff*).
 
 Not checked
 -----------

@@ -3,8 +3,8 @@ Clean run of make signoff
 
 The specification signs the block off when one ``make signoff`` from a clean
 checkout gives SIGNOFF PASS and the own checks pass. The sign-off of commit
-aaedc8d passed on a database assembled over several sessions, so this run
-rebuilds the block from nothing at one commit.
+aaedc8d passed on a database built in several separate runs from saved
+databases, so this run rebuilds the block from nothing at one commit.
 
 Set-up
 ------
@@ -17,11 +17,13 @@ The run started at commit 69e7131 with build/ a link to an empty folder:
 
 That commit fixes the outline and the taps as figures, runs every stage on a
 fixed thread count (8, placement 4) and lets the last ECO round find its diode
-sites by query instead of naming pins from an earlier GDS. The run spanned two
-sessions on its saved databases. Synthesis to ECO round 4 ran at 69e7131, and
-the same command went on at af67726 from round 5. The sign-off run started at
-af67726 and the own checks at 8286fd4, which added the BIST check with a faulty
-macro. At 8286fd4 every file that a step of the run read has the content that
+sites by query instead of naming pins from an earlier GDS. Synthesis to ECO
+round 4 ran at 69e7131. The run was cut off during round 5, when every
+process on the machine was ended. The same command was started again at af67726, found
+every stage up to round 4 up to date and went on from round 5. The sign-off
+run started at af67726. Its sub-make for the own checks started at 8286fd4 and
+so included the BIST check with a faulty macro, added in 5aa4f2e. At 8286fd4
+every file that a step of the run read has the content that
 the step used. Git shows no change under flow/scripts, flow/constraints,
 flow/config.mk, flow/stages.mk or rtl/ since 69e7131, and none in design.json,
 tb/, signoff/ or the fault patch since af67726. The stages depend on content
@@ -39,7 +41,7 @@ commit aaedc8d.
 stage               time       against aaedc8d
 =================== ========== ============================================
 synthesis           2 min      1_2_yosys.v and 1_synth.odb identical
-floorplan, scan     1 min      identical; 51.6% utilization on the frozen core
+floorplan, scan     1 min      identical; 51.6% utilization on the requested core
 power grid          0.2 min    identical
 placement           3 min      identical
 clock tree          6 min      identical; setup -0.038 ns, hold +0.096 ns at slow
@@ -119,8 +121,8 @@ Compared with aaedc8d
 ---------------------
 
 Only the last ECO round changed, so the figures moved only through it. Its 311
-diodes and the cells that they pushed aside cost 8 ps of setup at slow and
-gave 7 ps of hold at fast.
+diodes, its sizing and the cells that they pushed aside cost 8 ps of setup at
+slow and gave 7 ps of hold at fast.
 
 ========================== ====================== ======================
 figure (sign-off)          aaedc8d                clean run, 8286fd4
@@ -165,10 +167,10 @@ Preview of the last round
 
 Before the clean run reached round 6, we ran the new round, finish, GDS and a
 full ``signoff run`` on a copy of the round-5 database of aaedc8d (scripts of
-commit 0a28303, 8 threads, outside the build folder; not in runs.csv). Its
+commit 0a28303, 8 threads, outside the build folder). Its
 databases turned out identical to the clean run's, and its sign-off figures
 equal those above. It failed only record, on two figures that the shorter
-bench had moved (bench_steady_from_ns 151,860 against 167,861 recorded, and
+bench had moved (bench_steady_from_ns 151,861 against 167,861 recorded, and
 bench_steady_to_ns), which the clean run's ``--record`` then wrote. The
 round's own log, on the ECO stage's own extraction:
 
@@ -185,7 +187,8 @@ round's own log, on the ECO stage's own extraction:
 Not run here
 ------------
 
-The kit's extra DRC rules, the planted faults of the own checks, the hand-off
-collection and the release run ran on this build afterwards and have their own
-records (runs/drc_extra_rules.rst, runs/release_run.rst). Density was not run,
-and the block has no fill.
+Four runs on this build followed, each with its own record: the release run
+(*Release run*), the planted faults of the own checks (*Planted faults of the
+own checks*), the hand-off collection and the read-back of its views (*Hand-off
+views read back at the ports*), and DRC with the kit's extra rules (*DRC with
+the kit's extra rules*). Density was not run, and the block has no fill.

@@ -51,7 +51,7 @@ Preview of the last round
 -------------------------
 
 The same run on the GDS of the preview of the last ECO round (the round-5
-database of aaedc8d with the 311 SRAM input diodes, runs/clean_run.rst)
+database of aaedc8d with the 311 SRAM input diodes, *Clean run of make signoff*)
 passed as well: 862 rules, no marker, 105 minutes with the machine shared.
 
 .. code-block:: text

@@ -349,7 +349,7 @@ Antenna round
 
 A sixth round (eco_antenna.tcl) starts from 9_eco_sized.odb with round 5's
 extraction. It puts an sg13g2_antennanp on each of the seven nets that the
-strict antenna probe marked on the GDS of commit bba02ec (runs/antenna_probe.rst),
+strict antenna probe marked on the GDS of commit bba02ec (*Antenna probe with a stricter deck*),
 beside the marked gate. It also sizes for margin, because each new route
 has moved slack and SRAM pin loads: setup repair by sizing up to 0.25 ns,
 one size up for single-drive cells (suffix _1, 300 fF limit) that carry 270
@@ -447,5 +447,5 @@ cells, and the sizing of the round came out as before (+0.251 ns on round
 5's extraction). A preview of the full round on that database routed clean
 after one antenna pass (19 diodes from the repair) and read setup +0.191 ns
 at slow and hold +0.057 ns at fast on its own extraction, and its sign-off
-passed every check but record (runs/clean_run.rst). The
+passed every check but record (*Clean run of make signoff*). The
 judge of antennas stays sign-off's antenna check, which runs the kit's deck.

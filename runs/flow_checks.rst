@@ -36,20 +36,3 @@ that every supply pin of every instance is on VDD or VSS.
 
 Not covered: an output with only a ``-min`` delay passes ``check_setup``. Sign-off's
 early run fails it instead, because the port budget needs a ``-max`` delay.
-
-Planted faults on the release build
------------------------------------
-
-``make check-faults`` ran on the build of the clean ``make signoff`` of commit
-8286fd4 and ended with status 0. Each own check failed on its planted fault
-with its own verdict:
-
-.. code-block:: text
-
-   FAIL scan_shift: chains broken 1 (3)
-   FAIL scan_shift: SRAM enables seen during shift 1481
-   FAIL xprop_reset: 1 of 11 control outputs unknown after reset: m_det_valid (from cycle 557)
-   FAIL em_supply: 425.2% of the supply limit at 1.25 x peak, over on TopMetal1
-   FAIL em_clock: 292.7% of the derated limit on a clock-trunk net
-   FAIL loop_latency: loop_edges 9 over the limit of 8
-   FAIL bist_fault: grid0_bank1 not named alone in STATUS: BIST_FAIL 0, BIST_FAIL_MACRO = 0x002, expected BIST_FAIL 1 and 0x002

@@ -6,7 +6,8 @@ OpenROAD under a top that instantiates ``loddon_ase`` alone, and timed every
 port against the port budgets of the limits file at each corner. The views and
 the database are those of commit aaedc8d, whose final sign-off passed
 (10_final.odb sha256 8685b776...). The top netlist, its constraints and the
-session script were kept outside the repository.
+session script were kept outside the repository, so the read-back cannot be
+repeated from a checkout.
 
 The flat figures come from ``scripts/port_slack.tcl``, which ``make
 handoff-collect`` runs on 10_final.odb with the mode's constraints as sign-off
@@ -179,9 +180,6 @@ Not checked
 - No fix was made. A chip-level timing run with these views must allow 0.4 ns
   at slow on the inputs (the largest gap, setup on clk_core), or time the
   block flat from its netlist and SPEF.
-- The views of the clean ``make signoff`` of commit 8286fd4, which is release
-  1.0, were not read back. They differ from those of aaedc8d through the last
-  ECO round only.
 
 Collection from the release build
 ---------------------------------
@@ -213,3 +211,41 @@ shift  fast   +5.514 rst_core_n        +0.079 s_axis_tuser[11]
 
 At typical and fast the input setup figures equal sign-off's worst paths,
 which end at the same port.
+
+Read-back of the release views
+------------------------------
+
+The same session script, with only the folder of the views changed, read the
+views of the release build back (build/handoff above) at the three corners
+with all three methods, taking the budgets from the release build's mean
+arrivals (clk_core 2.0888, 1.3156 and 0.8848 ns, clk_reg 0.9117, 0.5647 and
+0.3686 ns). All nine sessions ended without an error or warning. The LEF is
+byte-identical to that of aaedc8d, and the three Liberty views differ from
+theirs in about 960 lines each.
+
+With mean budgets, flat against view, worst slack in ns:
+
+============== ====== =============== =============== ===============
+ports          check  slow            typical         fast
+============== ====== =============== =============== ===============
+clk_core in    setup  0.253 / 0.648   1.780 / 2.023   2.600 / 2.760
+clk_core in    hold   0.262 / 0.481   0.145 / 0.282   0.079 / 0.170
+clk_core out   setup  1.610 / 1.677   2.486 / 2.524   2.986 / 3.007
+clk_core out   hold   0.396 / 0.453   0.240 / 0.276   0.146 / 0.171
+clk_reg in     setup  5.964 / 6.307   7.343 / 7.547   8.122 / 8.250
+clk_reg in     hold   0.379 / 0.376   0.216 / 0.219   0.123 / 0.128
+clk_reg out    setup  8.256 / 8.192   8.718 / 8.683   8.979 / 8.958
+clk_reg out    hold   0.582 / 0.734   0.335 / 0.423   0.197 / 0.252
+============== ====== =============== =============== ===============
+
+Each port's gap between view and flat lies within 0.02 ns of the gap seen on
+aaedc8d, so the causes above still hold. For s_axis_tvalid at typical the
+view's setup arc is 0.160 ns shorter than the flat path with its setup and
+capture clock, about 5% of both, and the late reference register adds 0.066
+ns, which together give 0.225 of the 0.243 ns gap. The largest gap, setup on
+the clk_core inputs at slow, is 0.395 ns, so the allowance of 0.4 ns stands.
+Counted from the clock edge, the clk_core outputs still fail setup at slow
+(-0.412 ns) and the inputs of both clocks still fail hold (-1.608 and -0.536
+ns). The view's maximum clock tree path at slow rose to 2.548 ns while the
+mean arrival rose by 0.003 ns, so the view's insertion delays lie further from
+the figure that the chip must balance to.

@@ -2,7 +2,7 @@ Release run
 ===========
 
 ``signoff run --release`` judged the build of the clean ``make signoff`` of
-commit 8286fd4 (runs/clean_run.rst) at that commit, in an output folder of its
+commit 8286fd4 (*Clean run of make signoff*) at that commit, in an output folder of its
 own:
 
 .. code-block:: text
@@ -43,11 +43,11 @@ func    typ    setup  +1.780  input s_axis_tvalid to u_rx.rx_tuser[17]
 func    typ    hold   +0.104  snapshot buffer 0 write_data_q[18] to its macro
 func    fast   setup  +2.600  input s_axis_tvalid to u_rx.rx_tuser[17]
 func    fast   hold   +0.057  u_agent.cfg_threshold[4] to the SCD pin of u_peak.held_first[365]
-shift   slow   setup  +2.922  input rst_core_n to u_bist.address[1]
+shift   slow   max    +2.922  input rst_core_n to the reset pin of u_bist.address[1]
 shift   slow   hold   +0.173  u_det_out entry 3 data[44] to u_interp step 7 half_az[4]
-shift   typ    setup  +4.576  input rst_core_n to u_bist.address[7]
+shift   typ    max    +4.576  input rst_core_n to the reset pin of u_bist.address[7]
 shift   typ    hold   +0.107  u_det_out entry 3 data[44] to u_interp step 7 half_az[4]
-shift   fast   setup  +5.514  input rst_core_n to u_bist.address[7]
+shift   fast   max    +5.514  input rst_core_n to the reset pin of u_bist.address[7]
 shift   fast   hold   +0.057  u_agent.cfg_threshold[4] to the SCD pin of u_peak.held_first[365]
 ======= ====== ====== ======= ================================================================
 
@@ -69,9 +69,12 @@ behind the peak unit's, and the path is one scan link with no logic between:
   -0.0987    0.8709   library hold time
             0.0569   slack (MET)
 
-The worst setup path at slow is the one in the README. Its launch register
-hangs on the east tap tree and its capture register behind the record queue's
-output gate, 0.38 ns earlier as reported.
+In shift mode the worst figure is the 7 ns maximum delay from the rst_core_n
+input to the reset pins of the BIST address registers (a recovery check). The
+shift-mode clocks run at 20 MHz, and setup between registers has more than 25
+ns to spare. The worst setup path at slow in function mode is quoted in the
+README. Its launch register hangs on the east tap tree and its capture register
+behind the record queue's output gate, 0.38 ns earlier as reported.
 
 Power, IR drop and electromigration
 -----------------------------------
@@ -106,12 +109,24 @@ DRC, LVS and antennas
    note: black boxes, not checked inside: RM_IHPSG13_1P_256x16_c2_bm_bist, RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
    pass nets | 0 nets break an antenna rule
 
-The kit's extra DRC rules ran once on the same GDS in ``make drc-extra``
-(runs/drc_extra_rules.rst).
+The kit's extra DRC rules ran on the same GDS in ``make drc-extra``
+(*DRC with the kit's extra rules*).
 
 Not checked
 -----------
 
+The run's own notes name what it left out or estimated:
+
 - Density, since the block has no fill.
 - The SRAM macros inside, which both DRC and LVS treat as the kit's black boxes.
-- Electromigration on signal nets other than the clock trunks.
+- Exact slow and fast parasitics. They are the nominal extraction scaled by 1.12
+  and 0.88.
+- Equivalence with the RTL with scan_en and test_mode at 0 only, and without
+  the eight scan outputs.
+- Clock-domain crossings beyond their structure. The rst_core_n crossing is
+  listed with a reason and not verified, and shift mode was not searched.
+- Glitch power, since the activity comes from a run without cell delays.
+- Some LEF58_ENCLOSURE rules, which the router's checker skips, and the
+  spacing of nets with a non-default rule, which is held to the LEF's.
+- Electromigration on signal nets other than the clock trunks, which sign-off
+  does not check and the own checks do not cover.

@@ -57,14 +57,14 @@ eco_antenna_round6_run1,eco,0.175,0.00,0.052,0,0,2000378,eco_rounds.rst
 eco_antenna_round6_run2,eco,0.199,0.00,0.050,0,0,2000443,eco_rounds.rst
 drc_extra_rules_aaedc8d,drc,,,,,0,,drc_extra_rules.rst
 signoff_aaedc8d,signoff,0.199,0.00,0.050,0,0,2000443,eco_rounds.rst
-clean_69e7131,detail_route,-2.546,-95.57,-0.018,0,0,,clean_run.rst
-clean_69e7131,eco,-1.102,-4.06,0.023,0,0,,clean_run.rst
-preview_round6_0a28303,signoff,0.191,0.00,0.057,0,0,2002137,clean_run.rst
-clean_69e7131,eco,-0.708,-1.61,-0.049,0,0,,clean_run.rst
-clean_69e7131,eco,0.043,0.00,0.030,0,0,,clean_run.rst
+clean_8286fd4,detail_route,-2.546,-95.57,-0.018,0,0,,clean_run.rst
+clean_8286fd4_eco1,eco,-1.102,-4.06,0.023,0,0,,clean_run.rst
+preview_round6_0a28303,signoff,0.191,0.00,0.057,0,0,2002179,clean_run.rst
+clean_8286fd4_eco2,eco,-0.708,-1.61,-0.049,0,0,,clean_run.rst
+clean_8286fd4_eco3,eco,0.043,0.00,0.030,0,0,,clean_run.rst
 drc_extra_rules_preview_round6,drc,,,,,0,,drc_extra_rules.rst
-clean_69e7131,eco,-0.127,-0.24,0.052,0,0,,clean_run.rst
-clean_69e7131,eco,0.095,0.00,0.056,0,0,,clean_run.rst
-clean_69e7131,eco,0.191,0.00,0.057,0,0,,clean_run.rst
-clean_69e7131,signoff,0.191,0.00,0.057,0,0,2002179,clean_run.rst
+clean_8286fd4_eco4,eco,-0.127,-0.24,0.052,0,0,,clean_run.rst
+clean_8286fd4_eco5,eco,0.095,0.00,0.056,0,0,,clean_run.rst
+clean_8286fd4_eco6,eco,0.191,0.00,0.057,0,0,,clean_run.rst
+clean_8286fd4,signoff,0.191,0.00,0.057,0,0,2002179,clean_run.rst
 release_8286fd4,signoff,0.191,0.00,0.057,0,0,2002179,release_run.rst
