@@ -188,7 +188,7 @@ The plan of Loddon-ASE was reviewed against the requirements by working concrete
      - medium
      - One sign-off drc run with the extra rules included, on the final GDS.
      - make drc-extra on the final GDS of aaedc8d (*DRC with the kit's extra rules*)
-     - passes, 862 rules and 0 markers, on the GDS of aaedc8d and on that of the preview of round 6; not yet run on the clean run's own GDS
+     - passes, 862 rules and 0 markers, on the GDS of aaedc8d, on that of the preview of round 6 and on the release GDS of the clean run
 
    * - T6
      - Mutant 21 (STATUS.BIST_FAIL leaves out grid 0 bank 1) survives, because the kit's SRAM models never fail.

@@ -215,7 +215,7 @@ Not checked at block level
 Sign-off covers function, timing in both modes at the slow, typical and fast corners, the power grid, static IR drop, the kit's main DRC rules, its antenna deck and LVS. These were not checked at block level and are left to the chip or remain open:
 
 - Fill and density. The block has no metal fill, and the kit's density rules were not run. Fill and density must be done at chip level over the block.
-- The kit's extra DRC rules in every run. Sign-off leaves them out above 10,000 cells. One sign-off drc run with them included passed on the final GDS of commit aaedc8d (862 rules, no marker, 95 minutes).
+- The kit's extra DRC rules in every run. Sign-off leaves them out above 10,000 cells. One sign-off drc run with them included passed on the GDS of release 1.0 (862 rules, no marker, 87 minutes).
 - Antenna beyond the kit's deck. The deck counts a driver that only a higher metal joins as protection. A stricter reading, with antenna diodes as the only protection, found three pins on two nets of the final GDS of commit aaedc8d over the ratio of 200 (216.6 at most, on B_ADDR[0] of grid 0 bank 2). That reading is no longer run. The last ECO round now places a diode at every SRAM input whose net spans 150 um or more, and no other net has a margin beyond the deck's.
 - Crosstalk. The timer computes no coupling delay or noise, on signals or clocks.
 - Scan capture (test_mode = 1, scan_en = 0) is not a timed mode of its own. Its paths are timed in function mode at 140 MHz, except those through test_mode, which only the shift mode times.

@@ -43,14 +43,14 @@ Results
 
 Slow corner, before timing repair, placement parasitics:
 
-======================================  =========  ========  ==============
-tree                                    skew (ns)  mean (ns) SRAMs early (ns)
-======================================  =========  ========  ==============
-gates under the taps                    1.820      2.552     1.249
-gates on branch feeds, balanced         1.136      2.372     0.989
-deep gates on the repeaters, balanced   1.050      2.376     0.927
-buffer distance 200 um, balanced        0.957      2.202     0.752
-======================================  =========  ========  ==============
+======================================  =========  =========  ================
+tree                                    skew (ns)  mean (ns)  SRAMs early (ns)
+======================================  =========  =========  ================
+gates under the taps                    1.820      2.552      1.249
+gates on branch feeds, balanced         1.136      2.372      0.989
+deep gates on the repeaters, balanced   1.050      2.376      0.927
+buffer distance 200 um, balanced        0.957      2.202      0.752
+======================================  =========  =========  ================
 
 At the fast corner the last tree has 0.602 ns of skew and the SRAM clock pins
 are ahead of the registers by 0.324 ns. clk_reg has 0.107 ns of skew at slow.
@@ -61,7 +61,7 @@ After setup and hold repair (792 hold buffers, 7 min 55 s on 8 threads):
 corner   setup (ns)  setup TNS     hold (ns)
 =======  ==========  ============  ==========
 slow     -2.986      -212.4        0.056
-fast     1.906       0            0.049
+fast     1.906       0             0.049
 =======  ==========  ============  ==========
 
 The worst setup endpoints are the interpolator's divider remainder

@@ -44,8 +44,8 @@ Not checked
 - The SRAM macros are the kit's black boxes, so nothing inside them was checked.
 - Density was not run. The block has no fill, and fill and density are left to
   the chip.
-- The run judged the GDS of aaedc8d. The clean run's GDS differs from it at
-  least by the diodes of the last ECO round, and has not yet had this run.
+- The first run judged the GDS of aaedc8d, whose last ECO round differs from
+  that of release 1.0. The runs below cover the later GDS files.
 
 Preview of the last round
 -------------------------
@@ -58,3 +58,21 @@ passed as well: 862 rules, no marker, 105 minutes with the machine shared.
 
    PASS  drc          3 of 3 items passed, 6301 s
    Number of DRC errors for maximum rule set: 0
+
+Release GDS
+-----------
+
+``make drc-extra NUM_CORES=3`` then ran on the GDS of the clean ``make
+signoff`` of commit 8286fd4, which is release 1.0 (sha256 e59f9c72...,
+the digest that sign-off recorded for it), beside the release run and the
+hand-off collection. It passed with no marker in 87 minutes:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 5211 s
+   pass deck | ran 862 KLayout rules; markers in .../signoff_extra/out/drc
+   Number of DRC errors for maximum rule set: 0
+   KLayout DRC run for maximum ruleSet completed in 4563.21 seconds
+
+That GDS has the same layout as the preview's above (KLayout's layout compare
+found no difference), so the two runs judged the same shapes.
