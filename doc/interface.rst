@@ -327,7 +327,7 @@ The records of a snapshot leave in the order az = 1, 2, ..., 63, then az = 0, an
 Detection output
 ~~~~~~~~~~~~~~~~
 
-m_det is a valid/ready port. A record is taken on a rising edge of clk_core at which m_det_valid and m_det_ready are both 1. Once m_det_valid is 1 it stays 1, and m_det_data stays unchanged, until the record is taken. m_det_data is 0 while m_det_valid is 0. Back-pressure on m_det_ready stalls the peak scan when the record queue is full, and through it the ping-pong. Nothing is dropped.
+m_det is a valid/ready port. A record is taken on a rising edge of clk_core at which m_det_valid and m_det_ready are both 1. Once m_det_valid is 1 it stays 1, and m_det_data stays unchanged, until the record is taken. m_det_data is 0 while m_det_valid is 0. Back-pressure on m_det_ready stalls the peak scan when the record queue is full, and through it the ping-pong. Nothing is dropped. STALL_COUNT counts the clk_core cycles in which a record waits with m_det_ready at 0.
 
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -408,6 +408,12 @@ reg_addr is a word address.
      - 0
      - core
      - records taken at m_det, [15:0], wraps
+   * - 0x008
+     - STALL_COUNT
+     - R
+     - 0
+     - core
+     - clk_core cycles in which m_det_valid is 1 and m_det_ready is 0, [15:0], saturates at 0xFFFF (release 1.1)
    * - 0x100 to 0x1FF
      - MAP[k]
      - RW
@@ -448,7 +454,20 @@ The STATUS bits are these:
      - BIST_FAIL_MACRO
      - one bit per macro: 0 to 3 grid 0 banks 0 to 3, 4 to 7 grid 1 banks 0 to 3, 8 and 9 snapshot buffers 0 and 1, 10 channel map
 
-COMMAND bits are actions. MAP_LOADED sets MAP_VALID, except while a BIST run is running or zero-filling, when it is ignored. A MAP_LOADED that arrives while a run is only pending is taken, and the start of the run then clears MAP_VALID again. CLEAR_COUNTERS clears the three counters, and an event in the same cycle as the clear is counted after it. Several bits may be set in one write, and are carried out in the order MAP_LOADED, CLEAR_COUNTERS, BIST_START.
+COMMAND bits are actions. MAP_LOADED sets MAP_VALID, except while a BIST run is running or zero-filling, when it is ignored. A MAP_LOADED that arrives while a run is only pending is taken, and the start of the run then clears MAP_VALID again. CLEAR_COUNTERS clears the counters (see Counters). Several bits may be set in one write, and are carried out in the order MAP_LOADED, CLEAR_COUNTERS, BIST_START.
+
+Counters
+~~~~~~~~
+
+SNAPSHOT_COUNT, FRAME_ERROR_COUNT, DETECTION_COUNT and STALL_COUNT are kept in the core. Their events are seen at the ports on clk_core edges: a beat with TLAST accepted (a good snapshot or a framing error), a record taken, and for STALL_COUNT a cycle in which m_det_valid is 1 and m_det_ready is 0. Every counter takes in an event through a register, one cycle after the cycle in which it is seen.
+
+A read returns the events seen up to two cycles before the cycle in which the core carries out the read. An event seen in the cycle just before is counted one cycle later and shows at the next read. This lag is the same for all four counters.
+
+CLEAR_COUNTERS acts in the cycle after the core carries out the write (the clear's cycle). STALL_COUNT counts the stalls from the clear's cycle on, so a stall in the same cycle as the clear is counted after it and every earlier stall is cleared. STALL_COUNT's clear passes through a register, as its stall does, to keep this rule exact. The first three counters are cleared without that register, and count from one cycle earlier: an event seen in the cycle before the clear's cycle is counted after it. This is the behaviour of release 1.0, which release 1.1 keeps, so at the ports STALL_COUNT restarts one clk_core cycle after the other three.
+
+The first three counters wrap at 16 bits. STALL_COUNT stops at 0xFFFF and holds it until CLEAR_COUNTERS or a core reset clears it.
+
+The cycle in which the core carries out an access is not visible at the ports. A testbench that issues its accesses at a fixed phase between clk_reg and clk_core sees the same cycle every time, and can check the boundaries above against each other.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -514,3 +533,8 @@ Test mode
 ---------
 
 With test_mode = 1 the SRAM enables are held at 0, so no macro is accessed while scan data shifts, and the clock gates are open while scan_en = 1. There are eight scan chains, scan_in[i] to scan_out[i]. Chains 0 to 6 are on clk_core and chain 7 on clk_reg. The chains are inserted after synthesis, and scan_out is tied to 0 in the RTL. After scan use, the core and register resets must be applied, and the map loaded again.
+
+Releases
+--------
+
+Release 1.0 has no STALL_COUNT. Its address 0x008 is one of the others, so it reads 0, ignores writes and is acknowledged by the register file. Release 1.1 adds STALL_COUNT at 0x008. It is read through the core and acknowledged with the timing of the other counters, a write to it is ignored, and CLEAR_COUNTERS and a core reset clear it with them. Nothing else at the ports or registers differs between the two releases.

@@ -1,5 +1,6 @@
 # HAND-OFF
 HANDOFF ?= $(BUILD)/../handoff
+HANDOFF_RELEASE ?= 1.0
 HANDOFF_NEW = $(HANDOFF).new
 SIGNOFF_MODES = func shift
 SIGNOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -36,7 +37,7 @@ PORT_SESSIONS = $(foreach mode,$(SIGNOFF_MODES),$(mode):slow:slow_1p08V_125C:10_
 
 # INDEX
 define HANDOFF_INDEX
-Loddon-ASE hand-off
+Loddon-ASE hand-off, release $(HANDOFF_RELEASE)
 
 Views
   loddon_ase.gds                     layout, Metal1 to TopMetal1
@@ -172,3 +173,17 @@ handoff-collect:
 	rm -rf $(HANDOFF)
 	mv $(HANDOFF_NEW) $(HANDOFF)
 	@echo "handoff: $(HANDOFF)"
+
+# VIEW READ-BACK
+# The views are read under a top that holds the block alone and timed against
+# the port budgets at every corner. An ECO sets HANDOFF to the folder of its
+# views and SIGNOFF_OUT to its own sign-off run.
+VIEW_LIMITS ?= signoff/$(notdir $(SIGNOFF_OUT)).limits.toml
+VIEW_FLAT ?= $(HANDOFF)/timing
+VIEW_READBACK ?= $(CHECKS)/view_readback_$(notdir $(SIGNOFF_OUT))
+
+.PHONY: view-readback
+view-readback:
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/view_readback.py --views $(HANDOFF) --signoff $(SIGNOFF_OUT) \
+	  --limits $(VIEW_LIMITS) --work $(VIEW_READBACK) $(if $(VIEW_FLAT),--flat $(VIEW_FLAT)) \
+	  $(if $(VIEW_PREVIOUS),--previous $(VIEW_PREVIOUS))

@@ -5,9 +5,13 @@ We read the block's LEF abstract and its three Liberty views back into
 OpenROAD under a top that instantiates ``loddon_ase`` alone, and timed every
 port against the port budgets of the limits file at each corner. The views and
 the database are those of commit aaedc8d, whose final sign-off passed
-(10_final.odb sha256 8685b776...). The top netlist, its constraints and the
-session script were kept outside the repository, so the read-back cannot be
-repeated from a checkout.
+(10_final.odb sha256 8685b776...). The read-back is
+``scripts/view_readback.py``, which ``make view-readback`` starts. It writes
+the top netlist and its constraints into its output folder and runs
+``scripts/view_readback.tcl`` once for each corner and way of applying the
+budgets. The aaedc8d figures below came from an earlier session script that
+was not committed, and the committed one repeats the release figures of the
+last section.
 
 The flat figures come from ``scripts/port_slack.tcl``, which ``make
 handoff-collect`` runs on 10_final.odb with the mode's constraints as sign-off
@@ -24,18 +28,36 @@ Commands
 
    make handoff-collect BUILD=<build of aaedc8d> CHECKS=<its checks> SIGNOFF_OUT=<its sign-off run> \
      HANDOFF=<folder> NUM_CORES=4
-   CORNER=slow PROPAGATED=1 CORE_SHIFT=2.0859 REG_SHIFT=0.9137 OUT=mean_slow.rpt \
-     openroad -no_init -no_splash -exit -threads 1 readback.tcl
+   make view-readback HANDOFF=<folder of the views> SIGNOFF_OUT=<their sign-off run>
 
-The session reads the kit's technology and cell LEF, ``loddon_ase.lef``, the
-cell Liberty of the corner and ``loddon_ase_<corner>.lib``, links the top and
-reads its SDC. That SDC has the clocks at 7.14 and 20 ns, setup uncertainty
-0.2 and 0.6 ns, hold uncertainty 0.05 ns, a driving sg13g2_buf_4 on every input and
-20 fF on every output. Input and output delays are 2.9 and 3.2 ns on the clk_core ports
-(s_axis_*, m_det_*, scan chains 0 to 6) and 10 ns each way on the clk_reg ports
-(reg_*, chain 7), with minimum delays of 0. The resets, test_mode and scan_en
-are constrained as in the function-mode SDC under sign-off. Each port's
-``slack_max`` and ``slack_min`` is then written out.
+The target writes to build/checks/view_readback_<name of the sign-off run>,
+and ``VIEW_PREVIOUS=<earlier output folder>`` adds a comparison of every slack
+with an earlier read-back. It derives the limits file from the name of the
+sign-off run, so an ECO's views are read with that ECO's own limits.
+
+Each session reads the kit's technology and cell LEF, ``loddon_ase.lef``, the
+cell Liberty of the corner and ``loddon_ase_<corner>.lib``. The script takes
+the block's pins from the LEF and from each Liberty view, and the clock of
+every port from the related pin of its arcs in the view. The constraints then
+come from three places:
+
+- The limits file gives the clocks at 7.14 and 20 ns, setup uncertainty 0.2
+  and 0.6 ns, hold uncertainty 0.05 ns, a driving sg13g2_buf_4 on every input,
+  20 fF on every output and the budgets. Input and output delays are 2.9 and
+  3.2 ns on the clk_core ports and 10 ns each way on the clk_reg ports, with
+  minimum delays of 0. The scan ports have no budget of their own there, so
+  each takes that of its clock's other ports, as in the function-mode SDC
+  (chains 0 to 6 on clk_core, chain 7 on clk_reg).
+- The constraints as sign-off held them at the corner give the ports held by
+  case analysis (test_mode and scan_en at 0) and the ports bounded by
+  set_max_delay alone (the resets). The resets get the limits' 7.0 ns with
+  -ignore_clock_latency and no hold check.
+- The sign-off run's report gives the mean clock arrivals.
+
+Each port's ``slack_max`` and ``slack_min`` is then written out. The script
+fails when a view cannot be read, when a pin of the LEF is missing from a
+Liberty view or the other way round, when a port has no slack, or when a
+port's slack with the mean budgets is negative.
 
 We applied the budgets in three ways:
 
@@ -215,7 +237,7 @@ which end at the same port.
 Read-back of the release views
 ------------------------------
 
-The same session script, with only the folder of the views changed, read the
+The earlier session script, with only the folder of the views changed, read the
 views of the release build back (build/handoff above) at the three corners
 with all three methods, taking the budgets from the release build's mean
 arrivals (clk_core 2.0888, 1.3156 and 0.8848 ns, clk_reg 0.9117, 0.5647 and
@@ -249,3 +271,37 @@ Counted from the clock edge, the clk_core outputs still fail setup at slow
 ns). The view's maximum clock tree path at slow rose to 2.548 ns while the
 mean arrival rose by 0.003 ns, so the view's insertion delays lie further from
 the figure that the chip must balance to.
+
+Committed script on the release views
+-------------------------------------
+
+``make view-readback`` ran on the release's hand-off package and sign-off run.
+The three pin queries and nine timing sessions took 3 s in all, each without an
+error or warning, and the run passed:
+
+.. code-block:: text
+
+   view_readback: loddon_ase_slow.lib: 224 signal pins, 2 supply pins, clocks clk_core clk_reg, 218 budgeted, 2 bounded, 2 held
+   view_readback: against <earlier read-back>: 3960 slacks, 24 changed, largest change 0.001 ns, 0 beyond 0.001 ns, 0 ports in one only
+   PASS view_readback: 3 corners, 222 ports, worst with mean budgets setup +0.648 ns (s_axis_tvalid, slow_1p08V_125C) and hold +0.128 ns (reg_wdata[16], fast_1p32V_m40C)
+
+Its table of the mean budgets equals that of the previous section, and every
+port's slack equals that of the earlier read-back within 0.001 ns. The 24 slacks that moved by
+0.001 ns did so because the earlier run had the arrivals typed in to four
+decimals. With the arrivals rounded in the same way, all 3960 are equal.
+
+The script was also run on bad inputs, each a copy in a scratch folder, and
+failed on each with status 1:
+
+=============================================== ====================================================================
+input                                           first FAIL line
+=============================================== ====================================================================
+slow view without the m_det_valid pin           pin m_det_valid of loddon_ase.lef is missing from loddon_ase_slow.lib
+LEF without the reg_ack pin                     pin reg_ack of loddon_ase_slow.lib is missing from loddon_ase.lef
+slow view, hold arc of s_axis_tuser[5] removed  port s_axis_tuser[5] has no hold slack at slow_1p08V_125C (mean)
+slow view cut off after 90 kB                   view cannot be read: session pins_slow ended with status 1:
+                                                [ERROR STA-1866] ... line 2366, unterminated string constant
+limits, s_axis_* and m_det_* inputs at 3.6 ns   port s_axis_tvalid has setup slack -0.052 ns at slow_1p08V_125C (mean)
+=============================================== ====================================================================
+
+``make view-readback`` has not yet run on the views of an ECO.

@@ -149,13 +149,15 @@ def main():
     source = parser.add_mutually_exclusive_group()
     source.add_argument("--mutant", type=Path, help="RTL patch applied to a copy first")
     source.add_argument("--netlist", type=Path, help="gate-level netlist in place of the RTL")
+    parser.add_argument("--design", type=Path, default=PROJECT / "design.json",
+                        help="design description, for a patched copy of the sources")
     parser.add_argument("--work", type=Path, default=PROJECT / "build/checks/bist_fault")
     args = parser.parse_args()
     macros = args.macro or ["grid0_bank1", "grid1_bank2"]
 
     work = args.work.resolve()
     work.mkdir(parents=True, exist_ok=True)
-    design = json.loads((PROJECT / "design.json").read_text())
+    design = json.loads(args.design.read_text())
     bench = design["bench"]["top"]
     bench_files = [PROJECT / name for name in design["bench"]["files"]]
     sources = [PROJECT / name for name in design["files"]]

@@ -4,6 +4,7 @@ CHECKS = build/checks
 SIGNOFF_OUT ?= build/signoff/loddon_ase
 FINAL_ODB ?= $(BUILD)/10_final.odb
 SYNTH_NETLIST ?= $(BUILD)/1_2_yosys.v
+DESIGN_JSON ?= design.json
 SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
 SLOW_SPEF ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
 TYPICAL_SPEF ?= $(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef
@@ -46,16 +47,16 @@ check-ir-rows:
 
 # BUTTERFLY LOOP
 check-loop:
-	$(call logged,$(PYTHON) scripts/loop_latency.py --work $(CHECKS)/loop,loop)
+	$(call logged,$(PYTHON) scripts/loop_latency.py --design $(DESIGN_JSON) --work $(CHECKS)/loop,loop)
 
 # BIST WITH A FAULTY MACRO
 # The kit's SRAM models never fail, so sign-off's bench cannot see which
 # macro STATUS names. These runs hold one read-data bit of a macro at 1.
 check-bist-fault:
-	$(call logged,$(PYTHON) scripts/bist_fault.py --work $(CHECKS)/bist_fault,bist_fault)
+	$(call logged,$(PYTHON) scripts/bist_fault.py --design $(DESIGN_JSON) --work $(CHECKS)/bist_fault,bist_fault)
 
 check-bist-fault-final:
-	$(call logged,$(PYTHON) scripts/bist_fault.py --netlist $(BUILD)/10_final.v --work $(CHECKS)/bist_fault_final,bist_fault_final)
+	$(call logged,$(PYTHON) scripts/bist_fault.py --design $(DESIGN_JSON) --netlist $(BUILD)/10_final.v --work $(CHECKS)/bist_fault_final,bist_fault_final)
 
 # PLANTED FAULTS
 # Each check must fail on its fault with its own verdict, not with a crash.

@@ -44,6 +44,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--case", default="workload")
     parser.add_argument("--butterflies", type=int, default=2)
+    parser.add_argument("--design", type=Path, default=PROJECT / "design.json",
+                        help="design description, for a patched copy of the sources")
     parser.add_argument("--work", type=Path, default=PROJECT / "build/checks/loop")
     parser.add_argument("--patch", type=Path, help="RTL patch applied to a copy, for a planted fault")
     args = parser.parse_args()
@@ -54,7 +56,7 @@ def main():
     for name in ("beats.hex", "map.hex"):
         if not (case / name).exists():
             fail(f"no {name} in {case}")
-    design = json.loads((PROJECT / "design.json").read_text())
+    design = json.loads(args.design.read_text())
     sources = [PROJECT / name for name in design["files"]]
     missing = [str(source) for source in sources if not source.exists()]
     if missing:
