@@ -71,7 +71,8 @@ $(ECO_BUILD)/eco1_placed.odb: $(call stamp,$(ECO_BUILD)/eco_cones.json eco/eco1.
 # ROUTE
 # Only the listed nets are routed; every other wire of the release stays.
 $(ECO_BUILD)/eco1_routed.odb: $(ECO_BUILD)/eco1_placed.odb $(call stamp,eco/route_changed_nets.tcl eco/route.sh)
-	$(ECO_ENV) eco/route.sh $(CURDIR)/$< $(CURDIR)/$(ECO_BUILD)/eco1_route_nets.txt $(CURDIR)/$@ \
+	$(ECO_ENV) ECO_ROUTE_CELLS=$(CURDIR)/$(ECO_BUILD)/eco1_new_cells.txt \
+	  eco/route.sh $(CURDIR)/$< $(CURDIR)/$(ECO_BUILD)/eco1_route_nets.txt $(CURDIR)/$@ \
 	  $(CURDIR)/$(ECO_BUILD)/route_work $(CURDIR)/$(ECO_BUILD)/logs
 
 # ANTENNAS AND FILL

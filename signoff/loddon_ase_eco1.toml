@@ -126,3 +126,50 @@ reason = "s_axis_tready is low for three cycles after every TLAST, so a snapshot
 [frozen]
 start = "$release/10_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "the ECO's own cells (eco1_*) and flops (u_stall_counter.*) are new, and the release gates listed by name drove only the replaced cones and were swept"
+# The swept gates are the ECO stage's list (eco1_removed_cells.txt of its
+# run, antenna diodes aside, which the check does not count).
+except = [
+  "eco1_*", "u_stall_counter.*",
+  "_085642_", "_085646_", "_085648_", "_085654_", "_085656_", "_085658_",
+  "_085664_", "_085669_", "_085670_", "_085675_", "_085679_", "_085681_",
+  "_085683_", "_085687_", "_085688_", "_085695_", "_085698_", "_085701_",
+  "_085703_", "_085708_", "_085709_", "_085715_", "_085717_", "_085719_",
+  "_085721_", "_085726_", "_085728_", "_085730_", "_085731_", "_085738_",
+  "_085740_", "_085742_", "_085743_", "_085749_", "_085751_", "_085754_",
+  "_085755_", "_085758_", "_085759_", "_085761_", "_085762_", "_085764_",
+  "_085770_", "_085772_", "_085774_", "_085775_", "_085780_", "_085782_",
+  "_085783_", "_085785_", "_085788_", "_085789_", "_085791_", "_085793_",
+  "_085794_", "_085798_", "_085803_", "_085808_", "_085812_", "_085813_",
+  "_085815_", "_085817_", "_085818_", "_085819_", "_085820_", "_085821_",
+  "_085823_", "_085824_", "_085832_", "_085834_", "_085836_", "_085837_",
+  "_085845_", "_085848_", "_085850_", "_085851_", "_085854_", "_085857_",
+  "_085859_", "_085860_", "_085864_", "_085866_", "_085868_", "_085869_",
+  "_149234_", "_149236_", "_149243_", "_149245_", "_149247_", "_149249_",
+  "_149251_", "_149255_", "_149261_", "_149263_", "_149265_", "_149266_",
+  "_159001_", "_159003_", "_159005_", "_159006_", "_159751_", "_159755_",
+  "_159759_", "_164953_", "_164955_", "_164959_", "_164961_", "_164963_",
+  "_164967_", "_164969_", "_164971_", "_164973_", "_164975_", "fanout10336",
+  "fanout10337", "fanout10361", "fanout10362", "fanout10363", "fanout10364", "fanout10740",
+  "fanout10741", "fanout10742", "fanout10743", "fanout10744", "fanout11978", "fanout16936",
+  "fanout17101",
+]
+
+# GOALS OF THE ECO
+# Derived in the plan, section "ECO 1: stall counter".
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 400
+
+[[goal]]
+figure = "cells_removed"
+max = 200
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1000
