@@ -60,8 +60,11 @@ eco1-restart:
 $(call stamp,$(ECO_BUILD)/1_2_yosys.v): $(ECO_BUILD)/1_2_yosys.v
 $(call stamp,$(ECO_BUILD)/eco_cones.json): $(ECO_BUILD)/eco_cones.json
 $(ECO_BUILD)/eco_cones.json: $(call stamp,$(ECO_BUILD)/1_2_yosys.v eco/cone_diff.py) $(ECO_RELEASE_DEPS)
+	mkdir -p $(ECO_BUILD)/logs
 	$(PYTHON) eco/cone_diff.py --release $(BUILD)/1_2_yosys.v --eco $(ECO_BUILD)/1_2_yosys.v \
-	  --liberty $(KIT_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib --out $@.new | tee $(ECO_BUILD)/logs/cones.log
+	  --liberty $(KIT_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib --out $@.new > $(ECO_BUILD)/logs/cones.log \
+	  || { cat $(ECO_BUILD)/logs/cones.log; exit 1; }
+	grep -v '^cone_diff: \(new\|changed\) ' $(ECO_BUILD)/logs/cones.log
 	mv $@.new $@
 
 # IMPORT, CLOCK, SCAN, PLACEMENT AND REPAIR
