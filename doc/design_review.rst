@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan of Loddon-ASE was reviewed against the requirements by working concrete cases through it, and only faults that could be shown were kept. Findings R1 to R17 come from the first review and S1 to S3 from a second one. T1 to T6 come from a review of the signed-off database of commit aaedc8d and of the flow that made it. Each failing case below was checked against the plan, which was then fixed as the table says. The plan in *Loddon-ASE plan* and the specification in *Loddon-ASE interface* carry the fixes.
+The plan of Loddon-ASE was reviewed against the requirements by working concrete cases through it, and only faults that could be shown were kept. Findings R1 to R17 come from the first review and S1 to S3 from a second one. T1 to T6 come from a review of the signed-off database of commit aaedc8d and of the flow that made it. E1 to E5 come from a review of the plan of ECO 1 (the stall counter of release 1.1), and E6 from the verification of its bench. Each failing case below was checked against the plan, which was then fixed as the table says. The plan in *Loddon-ASE plan* and the specification in *Loddon-ASE interface* carry the fixes.
 
 .. list-table::
    :header-rows: 1
@@ -196,5 +196,47 @@ The plan of Loddon-ASE was reviewed against the requirements by working concrete
      - Sign-off's design check forbids a bench that reaches inside the design, and a fault-injecting SRAM model would replace the kit's model in every sign-off simulation. An own check outside sign-off, scripts/bist_fault.py, holds one read-data bit of a macro at 1 from outside the bench and checks that STATUS names that macro alone.
      - make check-bist-fault and check-bist-fault-final (grid 0 bank 1 and grid 1 bank 2, RTL and final netlist); make check-faults with a patch that reproduces the mutant
      - passes on the RTL and the final netlist of the clean run, and fails on the mutant's patch; mutant 21 still counts as a survivor in sign-off's mutant run
+
+   * - E1
+     - The release's ECO rounds take up every signal wire before detailed routing, so an ECO done the same way reroutes about 64,600 nets for about 150 new cells. Every net gets new parasitics; round 2 of the release took hold at fast to -0.049 ns, against +0.057 ns released.
+     - high
+     - Only the new and changed nets are routed. In a scratch copy every other net is held as special wiring, and the routed wires are spliced into the database, which the step checks net by net against the input.
+     - [frozen] figure nets_rerouted as a goal; the ECO run record with the count and the slacks before and after
+     - first ECO build: 715 nets routed in four attempts, 64,935 nets unchanged by digest, sign-off frozen passes with 820 nets rerouted against the goal of 1,000; 31 old clock nets among the rerouted ones moved the west trunk by 40 ps (*ECO 1 on the released database*); open
+
+   * - E2
+     - The last round's repair sizes every path below 0.25 ns and every single-drive cell at 270 to 300 fF, and resized cells are unlocked in legalization (22 moved in round 5, 15 in round 6). Frozen placement lets no start cell move, and the names are known only after the run.
+     - medium
+     - Repair buffers only new and changed nets and sizes only new cells, since every start cell and unchanged net is held. Every start cell stays locked through legalization. Hold at a held cell's pin is mended by delay cells at the pin.
+     - [frozen] placement and clock_tree with cells_moved = 0 as a goal
+     - first ECO build: cells_moved 0 and cells_resized 0, frozen placement and clock_tree pass
+
+   * - E3
+     - 17 new clk_core flops on one new leaf buffer exceed the Liberty fanout limit of 8, which sign-off applies to clock nets.
+     - medium
+     - Three new leaf buffers of six flops, under a new buffer fed from a tree buffer three levels above the flops with a load to spare, chosen so that the new flops see the clock when their neighbours do. The tree buffer is listed under except.
+     - sign-off electrical on the ECO database; [frozen] clock_tree
+     - first ECO build: sign-off electrical and clocks pass; clock skew 0.708 ns against 0.70 ns released
+
+   * - E4
+     - A stall in cycle n-1 is registered at the end of n-1. CLEAR_COUNTERS in cycle n (no stall) leaves STALL_COUNT at 1, where the rule gives 0.
+     - low
+     - The clear of STALL_COUNT is delayed by one flop too, so both refer to the same cycle (18 flops).
+     - bench cases, flow_control: CLEAR_COUNTERS in the cycle after, in and before a stall
+     - passes (ECO bench; the planted fault stall_clear_not_delayed fails it)
+
+   * - E5
+     - The ECO starts from the released routed database, which a clean build writes only after about 6.8 hours. The ECO and its sign-off add about 1.5 hours, past one session.
+     - low
+     - The ECO restarts from the saved released database (make eco1-restart) in a session of its own.
+     - the ECO run record with its time
+     - make eco1-restart; the first build took about 3 hours, most of it in four route attempts (*ECO 1 on the released database*)
+
+   * - E6
+     - The release's three counters register their events and clear without a delay, so at the ports they restart one cycle earlier than STALL_COUNT with its delayed clear (E4). Cleared at the same moment during a stall with records taken every cycle, DETECTION_COUNT counts from the 15th clk_core cycle after the locked clk_reg edge and STALL_COUNT from the 16th.
+     - low
+     - None in the RTL, since the plan prescribes E4's delayed clear and release 1.0's counters must not change. *Loddon-ASE interface* states both boundaries, and the bench holds each counter to its own. Aligning them would take E4's flop out again (17 flops).
+     - flow_control: both boundaries measured at one clk_reg to clk_core phase; the planted fault stall_clear_not_delayed
+     - passes (ECO bench: stalls counted from the 16th cycle, records from the 15th); the difference stays, as the plan asks
 
 The status column gives the latest run of each covering test. Routed and extracted figures come from the clean ``make signoff`` of commit 8286fd4 (release 1.0) unless the row names another run.

@@ -228,3 +228,12 @@ These are open at block level, though the block passed sign-off:
 - Load margins are thin at the slow corner. A read-data register of grid 1 bank 1 drives 298.7 fF against its limit of 300 fF, and an SRAM BIST data input sees 0.575 ns of slew against 0.595 ns.
 - The flow's own final report counts antenna diodes as fanout and shows five pins over 8, the worst the clock buffer clk_core_gate_feed_4 at 14. Sign-off counts diodes as capacitance and passes.
 - Three RTL mutants survive sign-off's mutant run, because its testbench runs the kit's fault-free SRAM models. One of them (STATUS.BIST_FAIL leaving out grid 0 bank 1) is caught by our own BIST check with a faulty macro. The twelve testbench runs took 60 s together in the clean sign-off and 49 s in the release run, above the 40 s that sign-off recommends.
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with STALL_COUNT at register 0x008, made as an ECO on the released database (*Loddon-ASE plan*, section "ECO 1: stall counter"). Ports, pins, outline, taps and modes are those of release 1.0. Software sees one more core register, whose lag and clear rule *Loddon-ASE interface* gives in section "Counters". In release 1.0, 0x008 reads 0 from the register file.
+
+The ECO adds 18 flops to scan chain 4, which grows from 1,224 to 1,242 flops. The other chains and every scan port are unchanged. The new flops hang on three new clock leaves under the free clk_core tree at the arrival of their neighbours.
+
+``make eco1-handoff`` collects the views of the ECO database (GDS, LEF, Liberty at three corners, netlist, SPEF and constraints) into build/handoff_eco1, with the same index as release 1.0's package, and ``make view-readback HANDOFF=build/handoff_eco1 SIGNOFF_OUT=build/signoff/loddon_ase_eco1`` reads them back. The tables above are those of release 1.0. Release 1.1 is not signed off yet, so no view of it is handed off.

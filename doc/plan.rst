@@ -346,3 +346,66 @@ Our own scripts cover what the command does not measure:
 - the butterfly loop latency, skew and insertion delay.
 
 The testbench prints ``FIGURE cycles_per_detection N`` from its sustained workload run, and that run gives the activity for power.
+
+ECO 1: stall counter
+--------------------
+
+Release 1.1 adds STALL_COUNT at 0x008, the number of clk_core cycles in which m_det_valid is 1 and m_det_ready is 0, as *Loddon-ASE interface* specifies. It is made as an ECO on the released database of release 1.0, whose sources and stage scripts stay as they are, so that make still rebuilds release 1.0 exactly.
+
+Logic
+~~~~~
+
+``ase_stall_counter`` registers the stall condition and delays CLEAR_COUNTERS by one flop, so that the clear and the registered stall refer to the same cycle, and counts to 0xFFFF, where it stops. The register file forwards 0x008 to the core, and the agent's address decode widens from three to four bits. That is 18 new flops on clk_core (16 count bits, the stall flop and the delayed clear). The crossing already carries reg_addr[7:0] and is unchanged.
+
+The RTL, bench and model changes are patches in ``eco/``, which make applies to a copy of the sources under ``build/eco1/src``. The copy is synthesized with the release's settings.
+
+Import
+~~~~~~
+
+``eco/cone_diff.py`` compares the two synthesized netlists register by register. A register is known by the name of its output net, since synthesis may give merged equal registers the instance name of any of them, and registers with anonymous outputs are matched by the structure of their inputs. A cone whose structure differs is proved to keep its function, because synthesis restructures logic that the change does not touch (2,953 cones on this change). Up to 20 leaves every input pattern is simulated, and larger cones go to the SMT solver z3. An undecided cone counts as changed. The result on the patched copy:
+
+=============================== ==========================================================
+item                            count
+=============================== ==========================================================
+new registers                   18, all in ``ase_stall_counter``
+changed registers               33: xfer_hold_rdata[26:0] of the agent's receiver, the three command flops, and access_pending, state[2] and state[4] of the register port
+gates in their cones            260, with 415 synthesis buffers left out
+release cells swept             135 in the first build, 14 of them buffers and 8 antenna diodes, that drove only the replaced cones
+=============================== ==========================================================
+
+The ECO stage (``eco/eco1.tcl``) creates the new flops as scan flops and the cones' gates from the new netlist, joins each cone's leaves (register outputs, ports, macro outputs) to the released database, and sweeps what drives nothing. Each leaf load is then moved to the nearest net of the leaf's buffer tree that has fanout to spare.
+
+Clock and scan
+~~~~~~~~~~~~~~
+
+The clock tree was built to the Liberty fanout limit of 8, which sign-off applies to clock nets too. The 18 flops therefore hang on three new leaf buffers of six sinks. No buffer two levels above the flops near them has three loads to spare, so the leaves take a new buffer at that level, fed from a buffer three levels up with one load to spare. The stage chooses that buffer by clock arrival. The free tree's 81 flops within 150 um of the new ones see the clock at 2.104 ns at slow, and the stage takes the buffer within 300 um that gives the new flops the same arrival (2.098 ns predicted, from clkbuf_2_3_0_clk_core_west_tap_3_net, 198 um away). The stall counter's enable is an event, as are those of the three release counters, none of which is gated, so its flops are not gated either.
+
+The new flops form one string in x order, stitched into the clk_core chain link whose ends lie nearest. Chain 4 grows from 1,224 to 1,242 flops, within 2% of the other core chains.
+
+Placement, repair and routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each new cell starts at the mean of the pins that it connects to and is legalized with every start cell locked. Repair may buffer only new and changed nets and size only new cells, since every start cell and every unchanged net is held. The release's extraction stands for the held nets and placement estimates for the others. The repair targets are the release's own worst slacks, +0.191 ns setup at slow and +0.057 ns hold at fast, so no new path ends below them.
+
+Only the new and changed nets are routed, and every other wire of the release is kept (``eco/route_changed_nets.tcl``). In a scratch copy of the database each held net becomes special, with its wire as special wiring, so the router treats it as fixed and never reads back the release's wrong-way jogs at the SRAM pins. The scratch copy also drops the release's stored global routes and pin access, which stopped the router (DRT-0218) and crashed its write-back. The routed wires are then copied into the real database, and the step compares every held net, cell and port with its input and checks each routed net for opens.
+
+A held wire on Metal1 or Metal2 over a new cell can block its pins, so such nets are routed too (183 on this change). Where the router still ends on a marker against a held net after eight iterations, that net joins the list and the step runs again (``eco/route.sh``), with a last attempt of 64 iterations.
+
+Budgets of the ECO
+~~~~~~~~~~~~~~~~~~
+
+The goals of ``signoff/loddon_ase_eco1.toml`` come from the counts above, with margin for the repair and the antenna passes.
+
+=============================== ================= ==========================================================
+figure                          goal              from
+=============================== ================= ==========================================================
+cells_moved                     0                 every start cell locked
+cells_added                     at most 400       18 flops, 260 gates, 4 clock buffers, ties and repair buffers (299 in the first build)
+cells_removed                   at most 200       135 cells of the replaced cones
+nets_rerouted                   at most 1,000     466 new and changed nets, 183 held nets over new cells, and the held nets that the router's markers name (66 in four attempts); 820 in the first build
+synthesized cells               at most 93,000    92,166 in sign-off's size check (91,616 at release 1.0)
+scan chains                     within 10%        chain 4 at 1,242 against 1,222 to 1,224
+timing                          every limit       the release's +0.191 ns setup and +0.057 ns hold not given away
+=============================== ================= ==========================================================
+
+The ECO restarts from the saved released database (``make eco1-restart``), so that it can run in a session of its own after a clean build of release 1.0.

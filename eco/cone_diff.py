@@ -1,8 +1,8 @@
 """Find the registers that the ECO adds or changes, and the cones to import."""
 import argparse
 import json
-import random
 import re
+import subprocess
 import sys
 
 CELL = re.compile(r"^\s*(sg13g2_\w+|RM_\w+)\s+(\\\S+|\S+)\s*\($")
@@ -98,6 +98,26 @@ def liberty_functions(path):
                 text = text.replace("!", "~").replace("*", "&").replace("+", "|")
                 functions[(cell, pin)] = text
     return functions
+
+
+def liberty_texts(path):
+    """Output functions of the library's cells as Liberty writes them."""
+    texts = {}
+    cell = pin = None
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"^\s*cell\s*\(\"?(\w+)\"?\)", line)
+            if match:
+                cell = match.group(1)
+                continue
+            match = re.match(r"^\s*pin\s*\(\"?(\w+)\"?\)", line)
+            if match:
+                pin = match.group(1)
+                continue
+            match = re.match(r'^\s*function\s*:\s*"(.*)"\s*;', line)
+            if match and cell:
+                texts[(cell, pin)] = match.group(1)
+    return texts
 
 
 class Netlist:
@@ -229,20 +249,143 @@ class Netlist:
             stack.extend(value for pin, value in cell["pins"].items() if not self.is_output(cell, pin))
 
 
-def same_function(release, old_net, eco, new_net, functions, patterns=4096):
-    """Compare two cones on random patterns, the same for leaves of equal names."""
-    rng = random.Random(1)
-    mask = (1 << patterns) - 1
-    table = {}
+def cone_leaves(netlist, net):
+    """Leaves of a net's cone other than constants."""
+    found = set()
+    seen = set()
+    stack = [net]
+    while stack:
+        top = stack.pop()
+        if top in seen:
+            continue
+        seen.add(top)
+        leaf = netlist.leaf(top)
+        if leaf is not None:
+            if leaf[0] != "constant":
+                found.add(leaf)
+            continue
+        cell = netlist.cells[netlist.driver[top][0]]
+        stack.extend(value for pin, value in cell["pins"].items() if not netlist.is_output(cell, pin))
+    return found
 
-    def leaf_values(leaf):
-        if leaf[0] == "constant":
-            return mask if leaf[1] else 0
-        if leaf not in table:
-            table[leaf] = rng.getrandbits(patterns)
-        return table[leaf]
 
-    return release.simulate(old_net, leaf_values, functions, mask) == eco.simulate(new_net, leaf_values, functions, mask)
+def smt_expression(text, inputs):
+    """A Liberty function as an SMT-LIB term over the given input terms."""
+    tokens = re.findall(r"[A-Za-z]\w*|[!*+^&|()]", text)
+    position = 0
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    def take():
+        nonlocal position
+        position += 1
+        return tokens[position - 1]
+
+    def primary():
+        token = take()
+        if token == "!":
+            return f"(not {primary()})"
+        if token == "(":
+            term = either()
+            if take() != ")":
+                sys.exit(f"cone_diff: unread function {text}")
+            return term
+        return inputs[token]
+
+    def both():
+        term = primary()
+        while peek() in ("*", "&"):
+            take()
+            term = f"(and {term} {primary()})"
+        return term
+
+    def exclusive():
+        term = both()
+        while peek() == "^":
+            take()
+            term = f"(xor {term} {both()})"
+        return term
+
+    def either():
+        term = exclusive()
+        while peek() in ("+", "|"):
+            take()
+            term = f"(or {term} {exclusive()})"
+        return term
+
+    term = either()
+    if position != len(tokens):
+        sys.exit(f"cone_diff: unread function {text}")
+    return term
+
+
+def smt_cone(netlist, net, prefix, liberty_text, leaf_name, lines):
+    """Defines each gate of a net's cone in SMT-LIB and returns the net's term."""
+    terms = {}
+    stack = [net]
+    while stack:
+        top = stack[-1]
+        if top in terms:
+            stack.pop()
+            continue
+        leaf = netlist.leaf(top)
+        if leaf is not None:
+            terms[top] = ("true" if leaf[1] else "false") if leaf[0] == "constant" else leaf_name(leaf)
+            stack.pop()
+            continue
+        name, out_pin = netlist.driver[top]
+        cell = netlist.cells[name]
+        inputs = {pin: value for pin, value in cell["pins"].items() if not netlist.is_output(cell, pin)}
+        missing = [value for value in inputs.values() if value not in terms]
+        if missing:
+            stack.extend(missing)
+            continue
+        symbol = f"{prefix}{len(lines)}"
+        term = smt_expression(liberty_text[(cell["master"], out_pin)], {pin: terms[value] for pin, value in inputs.items()})
+        lines.append(f"(define-fun {symbol} () Bool {term})")
+        terms[top] = symbol
+        stack.pop()
+    return terms[net]
+
+
+def same_function(release, old_net, eco, new_net, functions, liberty_text, exhaustive=20, seconds=60):
+    """Whether two cones compute the same function of leaves of equal names.
+
+    Up to 20 leaves every input pattern is simulated. Larger cones go to the
+    SMT solver z3, and an undecided comparison counts as a difference."""
+    leaves = sorted(cone_leaves(release, old_net) | cone_leaves(eco, new_net), key=repr)
+    if len(leaves) <= exhaustive:
+        patterns = 1 << len(leaves)
+        mask = (1 << patterns) - 1
+        table = {}
+        for index, leaf in enumerate(leaves):
+            block = 1 << index
+            unit = ((1 << block) - 1) << block
+            value = 0
+            for start in range(0, patterns, 2 * block):
+                value |= unit << start
+            table[leaf] = value & mask
+
+        def leaf_values(leaf):
+            if leaf[0] == "constant":
+                return mask if leaf[1] else 0
+            return table[leaf]
+
+        return release.simulate(old_net, leaf_values, functions, mask) == eco.simulate(new_net, leaf_values, functions, mask)
+
+    names = {leaf: f"leaf{index}" for index, leaf in enumerate(leaves)}
+    lines = [f"(declare-const {name} Bool)" for name in names.values()]
+    old_term = smt_cone(release, old_net, "old", liberty_text, names.get, lines)
+    new_term = smt_cone(eco, new_net, "new", liberty_text, names.get, lines)
+    lines += [f"(assert (not (= {old_term} {new_term})))", "(check-sat)"]
+    result = subprocess.run(["z3", "-in", f"-T:{seconds}"], input="\n".join(lines), capture_output=True, text=True)
+    answer = result.stdout.strip().splitlines()[-1:] or [""]
+    if answer[0] == "unsat":
+        return True
+    if answer[0] != "sat":
+        print(f"cone_diff: z3 left a cone undecided ({answer[0] or result.stderr.strip()}), taken as changed")
+    return False
 
 
 def main():
@@ -255,6 +398,7 @@ def main():
 
     sys.setrecursionlimit(10000)
     functions = liberty_functions(args.liberty)
+    liberty_text = liberty_texts(args.liberty)
     release = Netlist(args.release)
     eco = Netlist(args.eco)
 
@@ -302,7 +446,7 @@ def main():
                 continue
             if eco.signature(cell["pins"][pin]) == release.signature(old["pins"].get(pin, "")):
                 continue
-            if same_function(release, old["pins"][pin], eco, cell["pins"][pin], functions):
+            if same_function(release, old["pins"][pin], eco, cell["pins"][pin], functions, liberty_text):
                 restructured += 1
                 continue
             if True:
@@ -328,14 +472,14 @@ def main():
                 continue
             if eco.signature(net) == release.signature(old["pins"][pin]):
                 continue
-            if not same_function(release, old["pins"][pin], eco, net, functions):
+            if not same_function(release, old["pins"][pin], eco, net, functions, liberty_text):
                 sys.exit(f"cone_diff: input {pin} of {name} changes")
             restructured += 1
     for port in sorted(eco.ports):
         for net in [net for net in eco.driver if re.sub(r"\[\d+\]$", "", net) == port]:
             if release.signature(net) == eco.signature(net):
                 continue
-            if not same_function(release, net, eco, net, functions):
+            if not same_function(release, net, eco, net, functions, liberty_text):
                 sys.exit(f"cone_diff: output port {net} changes")
             restructured += 1
 
@@ -400,7 +544,7 @@ def main():
                 pins[pin] = reference(net if pin == "Q" else unbuffered(net))
         entry["pins"] = pins
 
-    print(f"cone_diff: {restructured} cones restructured by synthesis with the same function on random patterns")
+    print(f"cone_diff: {restructured} cones restructured by synthesis and proved to keep their function")
     buffers = sum(1 for name in gates if eco.cells[name]["master"].startswith(BUFFER_MASTERS))
     new = sum(1 for entry in registers.values() if entry["status"] == "new")
     print(f"cone_diff: {new} new and {len(registers) - new} changed registers, "

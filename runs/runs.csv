@@ -69,3 +69,4 @@ clean_8286fd4_eco6,eco,0.191,0.00,0.057,0,0,,clean_run.rst
 clean_8286fd4,signoff,0.191,0.00,0.057,0,0,2002179,clean_run.rst
 release_8286fd4,signoff,0.191,0.00,0.057,0,0,2002179,release_run.rst
 drc_extra_rules_8286fd4,drc,,,,,0,,drc_extra_rules.rst
+eco1_first_3b7f35c,signoff,0.094,0.00,0.042,0,0,2004495,eco1.rst

@@ -11,6 +11,8 @@ The picture is the routed block of the clean `make signoff` of commit 8286fd4 (3
 
 The run started at commit 69e7131 and was stopped during the fifth ECO round. The same command, restarted at commit af67726, went on from the saved round-4 database, and the own checks ran at 8286fd4. The stages' sources have not changed since 69e7131, and the bench, the sign-off configuration and the checks not since 8286fd4, so the run is that of commit 8286fd4. Every stage up to the fifth ECO round came out byte-identical to the build of commit aaedc8d, which had passed sign-off after being built in several separate runs. The last round differs, because it now places its antenna diodes by rule. The RTL is frozen at commit 14e2fb6, and the outline, core and supply taps are fixed figures (*Loddon-ASE plan*, section "Floorplan").
 
+**Release 1.1 (ECO 1, the stall counter): not signed off yet.** It adds STALL_COUNT at 0x008 (*Loddon-ASE interface*, section "Counters") as an ECO on the released database of release 1.0, whose sources and stage scripts are unchanged. The RTL, bench and model changes are patches in eco/, and the ECO stage imports the changed cones, adds 18 scan flops on three new clock leaves, repairs only new and changed nets and routes only those, holding every other wire of the release (*Loddon-ASE plan*, section "ECO 1: stall counter"). Its sign-off configuration, signoff/loddon_ase_eco1.toml, passed lock, design and bench (which CI also runs), coverage, mutants and its two planted faults in the sign-off of the first ECO build. The first complete build of the ECO database (stage scripts of commit 3b7f35c) failed sign-off on equivalence and the checks that follow from it: the cone comparison had judged a restructured cone on random patterns and missed that the register port's state machine must take 0x008 into the core (u_regs.state[4]), so a read of 0x008 hung on the final netlist. The comparison now proves every restructured cone, and the ECO is being rebuilt from the saved released database (*ECO 1 on the released database*). That first build also lost margin against release 1.0, setup +0.094 ns at slow on the new counter and hold +0.042 ns at fast through 31 old clock nets that its route took up, and both are open. The targets table below is that of release 1.0.
+
 Targets
 -------
 
@@ -91,16 +93,20 @@ The project needs the installed tools only: OpenROAD-flow-scripts in `$FLOW_HOME
 
 | command | what it does |
 |---|---|
-| `.ci/run` | the CI test: lock, design, bench, mutants and coverage, the flow through placement, the early sign-off run, the floorplan and scan check, and the own checks that need no layout (butterfly loop, four-state reset of the synthesized netlist, BIST with a faulty macro on the RTL) |
+| `.ci/run` | the CI test: lock, design, bench, mutants and coverage, then lock, design and bench of ECO 1's configuration, the flow through placement, the early sign-off run, the floorplan and scan check, and the own checks that need no layout (butterfly loop, four-state reset of the synthesized netlist, BIST with a faulty macro on the RTL) |
 | `python3 model/ase_model.py --cases` | regenerates the test cases in tests/cases/ |
 | `python3 model/ase_model.py --prove` | bank-conflict and write-before-read proof |
 | `make place` | synthesis and the own stages through detailed placement |
 | `make layout` | clock tree, routing, ECO, finishing, Liberty views and GDS (`ECO=0` skips the ECO stage) |
-| `make signoff` | everything from a clean checkout, then `signoff run --record` and the own checks (`make checks`) |
+| `make signoff` | everything from a clean checkout, release 1.0 and then ECO 1, each with `signoff run --record` and the own checks |
 | `make handoff` | `make layout`, then the hand-off package in build/handoff from the sign-off run and the checks, with an index (`make lef`, `lib`, `netlist`, `spef`, `sdc` build single views) |
 | `make check-faults` | runs each own check on its planted fault, which it must fail |
 | `make check-bist-fault` | the BIST with one faulty macro in each grid, on the RTL (`check-bist-fault-final` on the final netlist) |
 | `make drc-extra` | sign-off's drc with the kit's extra rules included (about 90 minutes) |
+| `make eco1-src` | the patched copy of the sources for ECO 1 in build/eco1/src |
+| `make eco1-layout` | ECO 1 on the released database: synthesis of the copy, cone import, clock, scan, repair, route of the changed nets, fill, finishing, views and GDS in build/eco1 (`make eco1-restart` starts from the saved released database and signs off) |
+| `make eco1-signoff`, `make eco1-checks`, `make eco1-handoff` | sign-off and own checks of the ECO database, and its hand-off package in build/handoff_eco1 |
+| `make view-readback` | reads the hand-off views back under a one-instance top at three corners (`HANDOFF`, `SIGNOFF_OUT` select the views and the sign-off run) |
 | `openroad -python -no_splash scripts/integration_tables.py --build build/flow --signoff build/signoff/loddon_ase --checks build/checks --out doc/integration_tables.rst` | regenerates the pin, tap, clock and chain tables of doc/integration.rst |
 
 Every flow stage runs on a fixed number of threads (8, placement 4), so the same sources give the same database whatever `NUM_CORES` is; `NUM_CORES` sets only the sign-off run and the checks. Build outputs go to build/, which is not committed. Stages depend on content stamps of their sources, so a new checkout of unchanged files rebuilds nothing.
