@@ -145,6 +145,7 @@ except = [
   "_085823_", "_085824_", "_085832_", "_085834_", "_085836_", "_085837_",
   "_085845_", "_085848_", "_085850_", "_085851_", "_085854_", "_085857_",
   "_085859_", "_085860_", "_085864_", "_085866_", "_085868_", "_085869_",
+  "_149197_", "_149200_", "_149201_", "_149203_", "_149207_", "_149211_",
   "_149234_", "_149236_", "_149243_", "_149245_", "_149247_", "_149249_",
   "_149251_", "_149255_", "_149261_", "_149263_", "_149265_", "_149266_",
   "_159001_", "_159003_", "_159005_", "_159006_", "_159751_", "_159755_",
@@ -152,7 +153,7 @@ except = [
   "_164967_", "_164969_", "_164971_", "_164973_", "_164975_", "fanout10336",
   "fanout10337", "fanout10361", "fanout10362", "fanout10363", "fanout10364", "fanout10740",
   "fanout10741", "fanout10742", "fanout10743", "fanout10744", "fanout11978", "fanout16936",
-  "fanout17101",
+  "fanout16937", "fanout17101",
 ]
 
 # GOALS OF THE ECO
