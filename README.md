@@ -11,7 +11,7 @@ The picture is the routed block of the clean `make signoff` of commit 8286fd4 (3
 
 The run started at commit 69e7131 and was stopped during the fifth ECO round. The same command, restarted at commit af67726, went on from the saved round-4 database, and the own checks ran at 8286fd4. The stages' sources have not changed since 69e7131, and the bench, the sign-off configuration and the checks not since 8286fd4, so the run is that of commit 8286fd4. Every stage up to the fifth ECO round came out byte-identical to the build of commit aaedc8d, which had passed sign-off after being built in several separate runs. The last round differs, because it now places its antenna diodes by rule. The RTL is frozen at commit 14e2fb6, and the outline, core and supply taps are fixed figures (*Loddon-ASE plan*, section "Floorplan").
 
-**Release 1.1 (ECO 1, the stall counter): not signed off yet.** It adds STALL_COUNT at 0x008 (*Loddon-ASE interface*, section "Counters") as an ECO on the released database of release 1.0, whose sources and stage scripts are unchanged. The RTL, bench and model changes are patches in eco/, and the ECO stage imports the changed cones, adds 18 scan flops on three new clock leaves, repairs only new and changed nets and routes only those, holding every other wire of the release (*Loddon-ASE plan*, section "ECO 1: stall counter"). Its sign-off configuration, signoff/loddon_ase_eco1.toml, passed lock, design and bench (which CI also runs), coverage, mutants and its two planted faults in the sign-off of the first ECO build. The first complete build of the ECO database (stage scripts of commit 3b7f35c) failed sign-off on equivalence and the checks that follow from it: the cone comparison had judged a restructured cone on random patterns and missed that the register port's state machine must take 0x008 into the core (u_regs.state[4]), so a read of 0x008 hung on the final netlist. The comparison now proves every restructured cone, and the ECO was being rebuilt from the saved released database by `make eco1-restart`, whose route of the changed nets had not converged after four attempts when this was written (*ECO 1 on the released database*). That first build also lost margin against release 1.0, setup +0.094 ns at slow on the new counter and hold +0.042 ns at fast through 31 old clock nets that its route took up, and both are open. The targets table below is that of release 1.0.
+**Release 1.1 (ECO 1, the stall counter): not signed off yet.** It adds STALL_COUNT at 0x008 (*Loddon-ASE interface*, section "Counters") as an ECO on the released database of release 1.0, whose sources and stage scripts are unchanged. The RTL, bench and model changes are patches in eco/, and the ECO stage imports the changed cones, adds 18 scan flops on three new clock leaves, repairs only new and changed nets and routes only those, holding every other wire of the release (*Loddon-ASE plan*, section "ECO 1: stall counter"). Its sign-off configuration, signoff/loddon_ase_eco1.toml, passed lock, design and bench (which CI also runs), coverage, mutants and its two planted faults in the sign-off of the first ECO build. The first complete build of the ECO database (stage scripts of commit 3b7f35c) failed sign-off on equivalence and the checks that follow from it: the cone comparison had judged a restructured cone on random patterns and missed that the register port's state machine must take 0x008 into the core (u_regs.state[4]), so a read of 0x008 hung on the final netlist. The comparison now proves every restructured cone, and the ECO was being rebuilt from the saved released database by `make eco1-restart`, whose route of the changed nets had not converged after five attempts of eight iterations (124, 11, 5, 107 and 4 violations) and was in its last attempt of 64 iterations when this was written (*ECO 1 on the released database*). That first build also lost margin against release 1.0, setup +0.094 ns at slow on the new counter and hold +0.042 ns at fast through 31 old clock nets that its route took up, and both are open. The targets table below is that of release 1.0.
 
 Targets
 -------
