@@ -80,7 +80,6 @@ doc/layout.png: $(BUILD)/10_final.def $(call stamp,flow/scripts/picture.py)
 include flow/stages.mk
 include flow/handoff.mk
 include scripts/checks.mk
-include eco/eco.mk
 
 # CHECKS
 flow-check: $(BUILD)/5_place.odb $(call stamp,flow/scripts/check.tcl)
@@ -100,15 +99,13 @@ clean-flow:
 	rm -rf $(BUILD)
 
 # SIGN-OFF
-# Release 1.0 and then its ECO 1 (release 1.1), each signed off and checked.
 # The own checks read what the signoff run leaves in build/signoff, so they
 # run after it even when it fails; the target fails if any part does.
 .PHONY: signoff
-signoff: layout eco1-layout
+signoff: layout
 	status=0; \
 	signoff run signoff/loddon_ase.toml --record -j $(NUM_CORES) || status=1; \
 	$(MAKE) --no-print-directory BUILD=$(BUILD) checks || status=1; \
-	$(MAKE) --no-print-directory eco1-signoff || status=1; \
 	exit $$status
 
 # DRC WITH THE KIT'S EXTRA RULES

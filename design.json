@@ -22,6 +22,7 @@
     "rtl/ase_regs.sv",
     "rtl/ase_reg_agent.sv",
     "rtl/ase_sequencer.sv",
+    "rtl/ase_stall_counter.sv",
     "rtl/ase_bist.sv",
     "rtl/loddon_ase.sv"
   ],

@@ -2,6 +2,7 @@
 module ase_bist (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,      // turns the functional assertions off
 
   // CONTROL
   input  logic        go,
@@ -144,13 +145,13 @@ module ase_bist (
 
   // ASSERTIONS
   property ops_inside_enable;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || test_mode)
       (bist_write || bist_read) |-> (bist_en && $past(bist_en, 4));
   endproperty
   assert property (ops_inside_enable);
 
   property enable_held_after_ops;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || test_mode)
       $past(bist_write || bist_read, 4) |-> bist_en;
   endproperty
   assert property (enable_held_after_ops);

@@ -4,6 +4,7 @@ module ase_det_out #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,      // turns the functional assertions off
   input  logic        scan_en,
 
   input  logic        record_valid,
@@ -97,14 +98,14 @@ module ase_det_out #(
 
   // ASSERTIONS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && !test_mode) begin
       assert (!(record_valid && !empty && (write_pointer[POINTER_BITS-1:0] == read_pointer[POINTER_BITS-1:0])))
         else $error("record queue overflow");
       assert (m_det_valid || (m_det_data == 64'd0)) else $error("m_det_data not 0 while m_det_valid is 0");
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     (m_det_valid && !m_det_ready) |=> (m_det_valid && $stable(m_det_data)))
     else $error("record changed before it was taken");
 

@@ -56,6 +56,7 @@ module ase_engine #(
   input  logic [7:0]  map_addr,
   input  logic [15:0] map_wdata,
   output logic        map_ack,
+  output logic        map_started,
   output logic [15:0] map_rdata,
 
   output logic        record_taken,
@@ -115,6 +116,7 @@ module ase_engine #(
   ase_scatter u_scatter (
     .clk              (clk),
     .rst_n            (rst_n),
+    .test_mode        (test_mode),
     .start            (scatter_start),
     .buffer_in        (scatter_buffer),
     .grid_in          (scatter_grid),
@@ -134,6 +136,7 @@ module ase_engine #(
     .map_addr         (map_addr),
     .map_wdata        (map_wdata),
     .map_ack          (map_ack),
+    .map_started      (map_started),
     .map_rdata        (map_rdata),
     .grid_write_en    (scatter_write_en),
     .grid             (scatter_write_grid),
@@ -208,6 +211,7 @@ module ase_engine #(
   ) u_fft (
     .clk        (clk),
     .rst_n      (rst_n),
+    .test_mode  (test_mode),
     .start      (fft_start),
     .grid_in    (fft_grid),
     .done       (fft_done),
@@ -249,6 +253,7 @@ module ase_engine #(
   ) u_peak (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_mode       (test_mode),
     .scan_en         (scan_en),
     .start           (peak_start),
     .grid_in         (peak_grid),
@@ -277,6 +282,7 @@ module ase_engine #(
   ase_interp u_interp (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_mode       (test_mode),
     .candidate_valid (candidate_valid),
     .candidate_az    (candidate_az),
     .candidate_el    (candidate_el),
@@ -295,6 +301,7 @@ module ase_engine #(
   ) u_det_out (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_mode     (test_mode),
     .scan_en       (scan_en),
     .record_valid  (record_valid),
     .record        (record),
@@ -371,7 +378,7 @@ module ase_engine #(
   // ASSERTIONS
   // The first FFT read must find the last scatter write already sampled.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && !test_mode) begin
       assert (!(fft_start && scatter_busy && (scatter_write_grid == fft_grid)))
         else $error("FFT started on grid %0d with scatter writes in flight", fft_grid);
       assert (!(fft_start && peak_busy && (peak_active_grid == fft_grid)))

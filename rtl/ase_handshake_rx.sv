@@ -2,6 +2,7 @@
 module ase_handshake_rx (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,      // turns the functional assertions off
   input  logic        scan_en,
 
   // CROSSING
@@ -22,6 +23,7 @@ module ase_handshake_rx (
   output logic [7:0]  addr,
   output logic [31:0] wdata,
   output logic        ctrl_enable,
+  output logic        withdrawn,      // the register side has withdrawn the open request
   input  logic        finish,         // pulse, rdata valid with it
   input  logic [31:0] rdata
 );
@@ -66,6 +68,7 @@ module ase_handshake_rx (
   // HANDSHAKE
   assign capture = (state == RX_IDLE) && core_ready && req_seen;
   assign respond = (state == RX_BUSY) && finish && !abandoned && req_seen;
+  assign withdrawn = (state == RX_BUSY) && (abandoned || !req_seen);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -86,7 +89,8 @@ module ase_handshake_rx (
           if (!req_seen) begin
             abandoned <= 1'b1;
           end
-          // A withdrawn request is carried out as issued but never acknowledged.
+          // A withdrawn request is never acknowledged. The agent finishes it
+          // as issued, or at once without carrying it out if it has not started.
           if (finish) begin
             if (respond) begin
               xfer_ack <= 1'b1;
@@ -137,7 +141,7 @@ module ase_handshake_rx (
 
   // ASSERTIONS
   property finish_only_when_busy;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || test_mode)
       finish |-> (state == RX_BUSY);
   endproperty
   assert property (finish_only_when_busy);

@@ -2,6 +2,7 @@
 module ase_handshake_tx (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,      // turns the functional assertions off
   input  logic        scan_en,
 
   // TRANSACTION
@@ -103,7 +104,7 @@ module ase_handshake_tx (
 
   // ASSERTIONS
   property hold_stable;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || test_mode)
       (state != TX_IDLE) |=> $stable({xfer_hold_op, xfer_hold_we, xfer_hold_addr, xfer_hold_wdata, xfer_hold_ctrl});
   endproperty
   assert property (hold_stable);

@@ -2,6 +2,7 @@
 module ase_interp (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,      // turns the functional assertions off
 
   input  logic        candidate_valid,
   input  logic [5:0]  candidate_az,
@@ -313,7 +314,7 @@ module ase_interp (
 
   // ASSERTIONS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && !test_mode) begin
       assert (!(candidate_valid && first)) else $error("peak candidates in consecutive cycles");
     end
   end

@@ -4,6 +4,7 @@ module ase_peak #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,      // turns the functional assertions off
   input  logic        scan_en,
 
   input  logic        start,
@@ -445,7 +446,7 @@ module ase_peak #(
 
   // ASSERTIONS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && !test_mode) begin
       assert (!(start && busy)) else $error("peak scan started while busy");
       assert (credits <= 4'(CREDITS)) else $error("record credits above the queue depth");
       assert (!(sum_valid && (fifo_write - fifo_read == 4'(FIFO_DEPTH)))) else $error("power FIFO overflow");

@@ -2,6 +2,7 @@
 module ase_reg_agent (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,      // turns the functional assertions off
   input  logic        scan_en,
 
   // CROSSING
@@ -29,6 +30,7 @@ module ase_reg_agent (
   input  logic [15:0] snapshot_count,
   input  logic [15:0] frame_error_count,
   input  logic [15:0] detection_count,
+  input  logic [15:0] stall_count,
   input  logic        bist_busy,      // pending, running or zero-filling
 
   // CHANNEL-MAP PORT
@@ -37,6 +39,7 @@ module ase_reg_agent (
   output logic [7:0]  map_addr,
   output logic [15:0] map_wdata,
   input  logic        map_ack,
+  input  logic        map_started,    // the map access has started and will be acknowledged
   input  logic [15:0] map_rdata
 );
 
@@ -44,11 +47,12 @@ module ase_reg_agent (
   localparam logic [1:0] OP_REGISTER = 2'd1;
   localparam logic [1:0] OP_MAP = 2'd2;
 
-  localparam logic [2:0] ADDR_COMMAND = 3'd3;
-  localparam logic [2:0] ADDR_STATUS = 3'd4;
-  localparam logic [2:0] ADDR_SNAPSHOT_COUNT = 3'd5;
-  localparam logic [2:0] ADDR_FRAME_ERROR_COUNT = 3'd6;
-  localparam logic [2:0] ADDR_DETECTION_COUNT = 3'd7;
+  localparam logic [3:0] ADDR_COMMAND = 4'd3;
+  localparam logic [3:0] ADDR_STATUS = 4'd4;
+  localparam logic [3:0] ADDR_SNAPSHOT_COUNT = 4'd5;
+  localparam logic [3:0] ADDR_FRAME_ERROR_COUNT = 4'd6;
+  localparam logic [3:0] ADDR_DETECTION_COUNT = 4'd7;
+  localparam logic [3:0] ADDR_STALL_COUNT = 4'd8;
 
   typedef enum logic [1:0] {
     AGENT_IDLE,
@@ -64,6 +68,8 @@ module ase_reg_agent (
   logic [31:0]  wdata;
   logic         ctrl_enable;
   logic         finish;
+  logic         withdrawn;
+  logic         map_drop;
   logic [31:0]  rdata;
   logic         config_load;
   logic         config_clk;
@@ -71,6 +77,7 @@ module ase_reg_agent (
   ase_handshake_rx u_rx (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_mode       (test_mode),
     .scan_en         (scan_en),
     .xfer_req        (xfer_req),
     .xfer_hold_op    (xfer_hold_op),
@@ -87,6 +94,7 @@ module ase_reg_agent (
     .addr            (addr),
     .wdata           (wdata),
     .ctrl_enable     (ctrl_enable),
+    .withdrawn       (withdrawn),
     .finish          (finish),
     .rdata           (rdata)
   );
@@ -107,8 +115,10 @@ module ase_reg_agent (
           state <= AGENT_IDLE;
         end
         default: begin
-          // Map accesses wait for the end of a BIST run and its zero fill.
-          if (map_ack) begin
+          // Map accesses wait for the end of a BIST run and its zero fill,
+          // and for a scatter. One that the register side withdraws before
+          // it has started is dropped.
+          if (map_ack || map_drop) begin
             map_req <= 1'b0;
             state <= AGENT_IDLE;
           end else if (!bist_busy) begin
@@ -124,18 +134,20 @@ module ase_reg_agent (
   assign map_wdata = wdata[15:0];
 
   // RESPONSE
-  assign finish = (state == AGENT_EXECUTE) || ((state == AGENT_MAP) && map_ack);
+  assign map_drop = (state == AGENT_MAP) && withdrawn && !map_started && !map_ack;
+  assign finish = (state == AGENT_EXECUTE) || ((state == AGENT_MAP) && (map_ack || map_drop));
 
   always_comb begin
     rdata = 32'd0;
     if (state == AGENT_MAP) begin
       rdata = {16'd0, map_rdata};
     end else if (op == OP_REGISTER) begin
-      case (addr[2:0])
+      case (addr[3:0])
         ADDR_STATUS: rdata = status;
         ADDR_SNAPSHOT_COUNT: rdata = {16'd0, snapshot_count};
         ADDR_FRAME_ERROR_COUNT: rdata = {16'd0, frame_error_count};
         ADDR_DETECTION_COUNT: rdata = {16'd0, detection_count};
+        ADDR_STALL_COUNT: rdata = {16'd0, stall_count};
         default: rdata = 32'd0;
       endcase
     end
@@ -151,7 +163,7 @@ module ase_reg_agent (
       cmd_map_loaded <= 1'b0;
       cmd_clear_counters <= 1'b0;
       cmd_bist_start <= 1'b0;
-      if ((state == AGENT_EXECUTE) && (op == OP_REGISTER) && we && (addr[2:0] == ADDR_COMMAND)) begin
+      if ((state == AGENT_EXECUTE) && (op == OP_REGISTER) && we && (addr[3:0] == ADDR_COMMAND)) begin
         cmd_map_loaded <= wdata[0];
         cmd_bist_start <= wdata[1];
         cmd_clear_counters <= wdata[2];
@@ -181,8 +193,8 @@ module ase_reg_agent (
 
   // ASSERTIONS
   property map_request_held;
-    @(posedge clk) disable iff (!rst_n)
-      (map_req && !map_ack) |=> (map_req && $stable({map_we, map_addr, map_wdata}));
+    @(posedge clk) disable iff (!rst_n || test_mode)
+      (map_req && !map_ack && !map_drop) |=> (map_req && $stable({map_we, map_addr, map_wdata}));
   endproperty
   assert property (map_request_held);
 

@@ -2,6 +2,7 @@
 module ase_regs (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,      // turns the functional assertions off
   input  logic        scan_en,
 
   // REGISTER PORT
@@ -50,6 +51,9 @@ module ase_regs (
   logic        config_pending;  // configuration not yet sent since it changed or the core came back
   logic        access_pending;  // core access waiting for the crossing
   logic        open_access;     // the open transaction is the access, not the configuration
+  logic        core_ready_last;
+  logic        map_loaded_cut;  // the core went into reset after the port took the access
+  logic [31:0] access_wdata;
   logic        tx_free;
   logic        tx_done;
   logic        tx_lost;
@@ -60,7 +64,7 @@ module ase_regs (
 
   // DECODE
   assign map_space = (reg_addr[9:8] == 2'b01);
-  assign core_space = map_space || ((reg_addr[9:3] == 7'd0) && (reg_addr[2:0] >= 3'd3));
+  assign core_space = map_space || ((reg_addr[9:4] == 6'd0) && (reg_addr[3:0] >= 4'd3) && (reg_addr[3:0] <= 4'd8));
   assign file_write = (state == PORT_FILE) && reg_we;
 
   always_comb begin
@@ -133,6 +137,26 @@ module ase_regs (
     end
   end
 
+  // CUT MAP_LOADED
+  // A core reset makes the map undefined, so a MAP_LOADED that the port took
+  // before it saw the reset is sent again without that bit. The other bits
+  // and every other access are sent again as taken.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_ready_last <= 1'b0;
+      map_loaded_cut <= 1'b0;
+    end else begin
+      core_ready_last <= core_ready_seen;
+      if (state == PORT_IDLE) begin
+        map_loaded_cut <= 1'b0;
+      end else if ((state == PORT_DECODE || access_pending) && core_ready_last && !core_ready_seen) begin
+        map_loaded_cut <= 1'b1;
+      end
+    end
+  end
+
+  assign access_wdata = {reg_wdata[31:1], reg_wdata[0] && !(map_loaded_cut && (reg_addr == 10'h003))};
+
   // TRANSACTIONS
   // The configuration goes first whenever it is pending, so after a reset of
   // either side the core has software's values before any other access.
@@ -159,12 +183,13 @@ module ase_regs (
   ase_handshake_tx u_tx (
     .clk              (clk),
     .rst_n            (rst_n),
+    .test_mode        (test_mode),
     .scan_en          (scan_en),
     .launch           (launch),
     .op               (launch_op),
     .we               (reg_we),
     .addr             (reg_addr[7:0]),
-    .wdata            (launch_config ? threshold : reg_wdata),
+    .wdata            (launch_config ? threshold : access_wdata),
     .ctrl_enable      (ctrl_enable),
     .free             (tx_free),
     .done             (tx_done),
@@ -182,7 +207,7 @@ module ase_regs (
 
   // ASSERTIONS
   property access_retried_after_loss;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || test_mode)
       (tx_lost && open_access) |=> access_pending;
   endproperty
   assert property (access_retried_after_loss);

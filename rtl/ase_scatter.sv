@@ -2,6 +2,7 @@
 module ase_scatter (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,      // turns the functional assertions off
 
   input  logic        start,
   input  logic        buffer_in,
@@ -27,6 +28,7 @@ module ase_scatter (
   input  logic [7:0]  map_addr,
   input  logic [15:0] map_wdata,
   output logic        map_ack,
+  output logic        map_started,      // the access is at the macro or on its way back
   output logic [15:0] map_rdata,
 
   // GRID WRITE
@@ -76,7 +78,8 @@ module ase_scatter (
 
   // MAP ARBITRATION
   // A register access runs only between scatters. It is acknowledged in the
-  // cycle its read data is captured, before a scatter can overwrite it.
+  // cycle its read data is captured, before a scatter can overwrite it. Until
+  // it starts, the agent may withdraw the request.
   logic [RETURN:1] map_pipe;
   logic            map_start;
 
@@ -92,6 +95,7 @@ module ase_scatter (
     end
   end
 
+  assign map_started = map_start || (map_pipe != '0);
   assign map_access_en = reading || map_start;
   assign map_write = !reading && map_we;
   assign map_word = reading ? channel : map_addr;
@@ -115,7 +119,7 @@ module ase_scatter (
 
   // ASSERTIONS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && !test_mode) begin
       assert (!(start && busy)) else $error("scatter started while busy");
     end
   end

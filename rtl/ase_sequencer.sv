@@ -2,6 +2,7 @@
 module ase_sequencer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,      // turns the functional assertions off
 
   // CONFIGURATION AND COMMANDS
   input  logic        cfg_enable,
@@ -407,56 +408,56 @@ module ase_sequencer (
 
   // ASSERTIONS
   property low_byte_flags;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || test_mode)
       (low_full[0] == (count[0][7:0] == 8'hFF)) && (low_full[1] == (count[1][7:0] == 8'hFF)) && (low_full[2] == (count[2][7:0] == 8'hFF));
   endproperty
   assert property (low_byte_flags);
 
   property zero_fill_alone;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || test_mode)
       zero_valid |-> (grid_state[zero_grid] == GRID_EMPTY);
   endproperty
   assert property (zero_fill_alone);
 
   // A grid reaches the FFT only from LOADED, which only scatter_done sets.
   property fft_after_scatter_done;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || test_mode)
       fft_start |-> (grid_state[fft_grid] == GRID_FFT) && (fft_grid ? $past(grid_loaded[1]) : $past(grid_loaded[0]));
   endproperty
   assert property (fft_after_scatter_done);
 
   property distinct_grids;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || test_mode)
       (grid_state[0] == grid_state[1]) |-> (grid_state[0] == GRID_EMPTY || grid_state[0] == GRID_LOADED || grid_state[0] == GRID_SPECTRUM);
   endproperty
   assert property (distinct_grids);
 
   property scatter_done_from_scatter;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || test_mode)
       scatter_done |-> (grid_state[scatter_grid] == GRID_SCATTER);
   endproperty
   assert property (scatter_done_from_scatter);
 
   property fft_done_from_fft;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || test_mode)
       fft_done |-> (grid_state[fft_grid] == GRID_FFT);
   endproperty
   assert property (fft_done_from_fft);
 
   property peak_done_from_scan;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || test_mode)
       peak_done |-> (grid_state[peak_grid] == GRID_SCAN);
   endproperty
   assert property (peak_done_from_scan);
 
   property result_has_claim;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || test_mode)
       rx_good |-> ((buffer_claimed != 2'b00) || claim_new);
   endproperty
   assert property (result_has_claim);
 
   property engine_idle_in_bist;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || test_mode)
       (bist_state == BIST_RUN) |-> (!rx_active && (grid_empty == 2'b11) && (buffer_busy == 2'b00) && !map_busy);
   endproperty
   assert property (engine_idle_in_bist);

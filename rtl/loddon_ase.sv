@@ -76,6 +76,7 @@ module loddon_ase #(
   logic [15:0] snapshot_count;
   logic [15:0] frame_error_count;
   logic [15:0] detection_count;
+  logic [15:0] stall_count;
   logic        map_valid;
   logic        busy;
   logic        bist_busy;
@@ -111,6 +112,7 @@ module loddon_ase #(
   logic [7:0]  map_addr;
   logic [15:0] map_wdata;
   logic        map_ack;
+  logic        map_started;
   logic [15:0] map_rdata;
   logic        record_taken;
   logic        bist_en;
@@ -125,6 +127,7 @@ module loddon_ase #(
   ase_regs u_regs (
     .clk             (clk_reg),
     .rst_n           (reg_rst_n),
+    .test_mode       (test_mode),
     .scan_en         (scan_en),
     .reg_req         (reg_req),
     .reg_we          (reg_we),
@@ -149,6 +152,7 @@ module loddon_ase #(
   ase_reg_agent u_agent (
     .clk                (clk_core),
     .rst_n              (core_rst_n),
+    .test_mode          (test_mode),
     .scan_en            (scan_en),
     .xfer_req           (xfer_req),
     .xfer_hold_op       (xfer_hold_op),
@@ -168,18 +172,21 @@ module loddon_ase #(
     .snapshot_count     (snapshot_count),
     .frame_error_count  (frame_error_count),
     .detection_count    (detection_count),
+    .stall_count        (stall_count),
     .bist_busy          (bist_busy),
     .map_req            (map_req),
     .map_we             (map_we),
     .map_addr           (map_addr),
     .map_wdata          (map_wdata),
     .map_ack            (map_ack),
+    .map_started        (map_started),
     .map_rdata          (map_rdata)
   );
 
   ase_sequencer u_sequencer (
     .clk                (clk_core),
     .rst_n              (core_rst_n),
+    .test_mode          (test_mode),
     .cfg_enable         (cfg_enable),
     .cfg_threshold      (cfg_threshold),
     .cmd_map_loaded     (cmd_map_loaded),
@@ -219,9 +226,19 @@ module loddon_ase #(
     .detection_count    (detection_count)
   );
 
+  ase_stall_counter u_stall_counter (
+    .clk                (clk_core),
+    .rst_n              (core_rst_n),
+    .m_det_valid        (m_det_valid),
+    .m_det_ready        (m_det_ready),
+    .cmd_clear_counters (cmd_clear_counters),
+    .stall_count        (stall_count)
+  );
+
   ase_bist u_bist (
     .clk             (clk_core),
     .rst_n           (core_rst_n),
+    .test_mode       (test_mode),
     .go              (bist_go),
     .finished        (bist_finished),
     .fail_macro      (fail_macro),
@@ -276,6 +293,7 @@ module loddon_ase #(
     .map_addr        (map_addr),
     .map_wdata       (map_wdata),
     .map_ack         (map_ack),
+    .map_started     (map_started),
     .map_rdata       (map_rdata),
     .record_taken    (record_taken),
     .bist_en         (bist_en),

@@ -87,6 +87,20 @@ reason = "held transfer fields, stable while the other side samples them after i
 patch = "tests/faults/sram_stuck_bit.patch"
 fails = "bench:run/test=bist"
 
+[[fault]]
+patch = "tests/faults/stall_clear_not_delayed.patch"
+fails = "bench:run/test=flow_control"
+
+# POWER
+# Power, and with it the IR drop and the supply and clock-trunk current
+# checks, is judged on the sustained run of back-to-back detections, the
+# window that the workload run prints, not on the whole run with its bring-up,
+# drain and idle end.
+
+[power]
+from_ns = "steady_from_ns"
+to_ns = "steady_to_ns"
+
 # COVERAGE EXCLUSIONS
 
 [[coverage.exclude]]

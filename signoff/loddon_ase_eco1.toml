@@ -119,6 +119,13 @@ module = "ase_sequencer"
 text = ["if (buffer_claimed == 2'b00) begin", "if (buffer_claimed == 2'b11) begin", "end else if (claim_new) begin"]
 reason = "s_axis_tready is low for three cycles after every TLAST, so a snapshot's result clears its claim before the next beat 0 can make a claim; two claims never coexist and a result never meets a new claim"
 
+# POWER
+# As in signoff/loddon_ase.toml: the sustained window of the workload run.
+
+[power]
+from_ns = "steady_from_ns"
+to_ns = "steady_to_ns"
+
 # FROZEN
 # The released final database is the start. Placement and the clock tree
 # are kept but for the cells named below.
