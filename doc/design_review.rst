@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan of Loddon-ASE was reviewed against the requirements by working concrete cases through it, and only faults that could be shown were kept. Findings R1 to R17 come from the first review and S1 to S3 from a second one. T1 to T6 come from a review of the signed-off database of commit aaedc8d and of the flow that made it. E1 to E5 come from a review of the plan of ECO 1 (the stall counter of release 1.1), and E6 from the verification of its bench. Each failing case below was checked against the plan, which was then fixed as the table says. The plan in *Loddon-ASE plan* and the specification in *Loddon-ASE interface* carry the fixes.
+The plan of Loddon-ASE was reviewed against the requirements by working concrete cases through it, and only faults that could be shown were kept. Findings R1 to R17 come from the first review and S1 to S3 from a second one. T1 to T6 come from a review of the signed-off database of commit aaedc8d and of the flow that made it. E1 to E5 come from a review of the plan of ECO 1 (the stall counter of release 1.1), and E6 from the verification of its bench. Release 1.1 was then laid out from the RTL, so E1, E2, E3 and E5, which concern the ECO method, stand as that ECO left them. Each failing case below was checked against the plan, which was then fixed as the table says. The plan in *Loddon-ASE plan* and the specification in *Loddon-ASE interface* carry the fixes.
 
 .. list-table::
    :header-rows: 1
@@ -202,21 +202,21 @@ The plan of Loddon-ASE was reviewed against the requirements by working concrete
      - high
      - Only the new and changed nets are routed. In a scratch copy every other net is held as special wiring, and the routed wires are spliced into the database, which the step checks net by net against the input.
      - [frozen] figure nets_rerouted as a goal; the ECO run record with the count and the slacks before and after
-     - first ECO build: 715 nets routed in four attempts, 64,935 nets unchanged by digest, sign-off frozen passes with 820 nets rerouted against the goal of 1,000; 31 old clock nets among the rerouted ones moved the west trunk by 40 ps (*ECO 1 on the released database*); open
+     - first ECO build: 715 nets routed in four attempts, 64,935 nets unchanged by digest, sign-off frozen passes with 820 nets rerouted against the goal of 1,000; 31 old clock nets among the rerouted ones moved the west trunk by 40 ps (*ECO 1 on the released database*). Closed without a fix: release 1.1 is laid out from the RTL, and the ECO runs at commit 70af3b2
 
    * - E2
      - The last round's repair sizes every path below 0.25 ns and every single-drive cell at 270 to 300 fF, and resized cells are unlocked in legalization (22 moved in round 5, 15 in round 6). Frozen placement lets no start cell move, and the names are known only after the run.
      - medium
      - Repair buffers only new and changed nets and sizes only new cells, since every start cell and unchanged net is held. Every start cell stays locked through legalization. Hold at a held cell's pin is mended by delay cells at the pin.
      - [frozen] placement and clock_tree with cells_moved = 0 as a goal
-     - first ECO build: cells_moved 0 and cells_resized 0, frozen placement and clock_tree pass
+     - first ECO build: cells_moved 0 and cells_resized 0, frozen placement and clock_tree pass. Closed without a fix: release 1.1 is laid out from the RTL
 
    * - E3
      - 17 new clk_core flops on one new leaf buffer exceed the Liberty fanout limit of 8, which sign-off applies to clock nets.
      - medium
      - Three new leaf buffers of six flops, under a new buffer fed from a tree buffer three levels above the flops with a load to spare, chosen so that the new flops see the clock when their neighbours do. The tree buffer is listed under except.
      - sign-off electrical on the ECO database; [frozen] clock_tree
-     - first ECO build: sign-off electrical and clocks pass; clock skew 0.708 ns against 0.70 ns released
+     - first ECO build: sign-off electrical and clocks pass; clock skew 0.708 ns against 0.70 ns released. In release 1.1, laid out from the RTL, the tree builder places the 18 flops like any others
 
    * - E4
      - A stall in cycle n-1 is registered at the end of n-1. CLEAR_COUNTERS in cycle n (no stall) leaves STALL_COUNT at 1, where the rule gives 0.
@@ -230,7 +230,7 @@ The plan of Loddon-ASE was reviewed against the requirements by working concrete
      - low
      - The ECO restarts from the saved released database (make eco1-restart) in a session of its own.
      - the ECO run record with its time
-     - make eco1-restart; the first build took about 3 hours, most of it in four route attempts (*ECO 1 on the released database*)
+     - make eco1-restart at commit 70af3b2; the first build took about 3 hours, most of it in four route attempts, and the rebuild's route did not converge in six (*ECO 1 on the released database*). Closed without a fix: release 1.1 is laid out from the RTL
 
    * - E6
      - The release's three counters register their events and clear without a delay, so at the ports they restart one cycle earlier than STALL_COUNT with its delayed clear (E4). Cleared at the same moment during a stall with records taken every cycle, DETECTION_COUNT counts from the 15th clk_core cycle after the locked clk_reg edge and STALL_COUNT from the 16th.

@@ -128,7 +128,7 @@ BIST
 The SRAM BIST is started from the register port in function mode, not from test pins. It tests all 11 macros through their BIST ports with a March C- algorithm. The sequence is:
 
 1. Write COMMAND.BIST_START. The core stops accepting snapshots at the next snapshot boundary, processes every snapshot already accepted and then starts the run. Once a snapshot being received has ended, s_axis_tready stays 0 until the zero fill ends.
-2. The run takes about 2,600 clk_core cycles, and the zero fill of both grids at most 512 more. STATUS.BIST_RUNNING is 1 from the request until the zero fill ends.
+2. Wait until STATUS.BIST_RUNNING is 0. It is 1 from the request until the zero fill ends, and on an idle engine it falls within the bound that *Loddon-ASE interface* gives in section "BIST".
 3. Read STATUS. BIST_DONE is 1, BIST_FAIL is 1 if any macro failed, and BIST_FAIL_MACRO[26:16] has one bit for each macro.
 4. Load the map and write MAP_LOADED, because the run destroys the map and the snapshot buffers.
 
@@ -207,7 +207,7 @@ South, the point-cloud post-processor:
 South, the register master:
 
 - It drives the four-phase handshake on clk_reg and holds reg_we, reg_addr and reg_wdata until it sees reg_ack.
-- It must not time out early. A map access waits up to 200 clk_core cycles while a scatter reads the map, and longer while a BIST run is pending, which lasts until every accepted snapshot has been processed.
+- It must not time out before the acknowledge bounds of *Loddon-ASE interface*, section "Register port". A map access can wait much longer while a BIST run is pending, which lasts until every accepted snapshot has been processed.
 
 Not checked at block level
 --------------------------

@@ -155,15 +155,16 @@ Snapshot input
 
 The input is an AXI4-Stream slave. A beat is transferred on a rising edge of clk_core at which s_axis_tvalid and s_axis_tready are both 1. A snapshot is the sequence of beats up to and including the beat with s_axis_tlast = 1. Beat k (k = 0 to 191) holds channel k. s_axis_tuser is taken from beat 0 and ignored on the others.
 
-s_axis_tready is decided at snapshot boundaries. Once beat 0 of a snapshot has been accepted, s_axis_tready stays 1 until the snapshot ends, so a snapshot is never stalled part way through. Between snapshots s_axis_tready is 1 only when all of these hold:
+s_axis_tready is decided at snapshot boundaries. Once beat 0 of a snapshot has been accepted, s_axis_tready stays 1 until the snapshot ends, so a snapshot is never stalled part way through. Between snapshots s_axis_tready is 1 exactly when all of these held in the cycle before:
 
 - the core is out of reset (see Resets),
+- the zero fill that follows a core reset is over,
 - CTRL.ENABLE is 1 in the core,
 - STATUS.MAP_VALID is 1,
 - no BIST run is pending or running,
 - a snapshot buffer is free.
 
-s_axis_tready is also 0 in the three cycles after the beat with TLAST, while the filled buffer is handed to the scatter unit. Apart from those three cycles, with two snapshot buffers and the schedule below, a source that sends back-to-back snapshots sees s_axis_tready fall between snapshots only when it runs faster than the engine.
+s_axis_tready is also 0 in the three cycles after every beat with TLAST, a framing error's included. After a good snapshot the filled buffer is handed to the scatter unit in those cycles. Apart from those three cycles, with two snapshot buffers and the schedule below, a source that sends back-to-back snapshots sees s_axis_tready fall between snapshots only when it runs faster than the engine.
 
 Framing
 ~~~~~~~
@@ -284,7 +285,7 @@ The grid wraps at its edges, so the neighbours of az = 0 include az = 63 and tho
 - p(c) > p(n) for each neighbour n at (az - 1, el - 1), (az - 1, el), (az - 1, el + 1) and (az, el - 1),
 - p(c) >= p(n) for each neighbour n at (az + 1, el - 1), (az + 1, el), (az + 1, el + 1) and (az, el + 1),
 
-with the indices taken modulo 64 and 16. Of two equal neighbours that are otherwise both maxima, exactly one is a peak, the one whose other lies in its second group. A plateau of equal bins reports its first bin in increasing circular order, so an equal pair at az 63 and az 0 is reported at az 63. A plateau that closes on itself (a whole row or column of equal bins, or a flat spectrum from a single channel) has no first bin and gives no peak. The threshold is sampled when the scan of a snapshot starts and is held for that snapshot.
+with the indices taken modulo 64 and 16. Of two equal neighbours that are otherwise both maxima, exactly one is a peak, the one whose other lies in its second group. A plateau along one row or one column reports its first bin in increasing circular order, so an equal pair at az 63 and az 0 is reported at az 63. Other plateaus follow the two groups and can give more than one peak. A plateau that closes on itself (a whole row or column of equal bins, or an exactly flat spectrum) has no first bin and gives no peak. The threshold is sampled when the scan of a snapshot starts and is held for that snapshot.
 
 Interpolation
 ~~~~~~~~~~~~~
@@ -332,7 +333,7 @@ m_det is a valid/ready port. A record is taken on a rising edge of clk_core at w
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Snapshots are processed in the order they arrive. With m_det_ready held at 1 and the engine idle, the last record of a snapshot is offered within 4,500 clk_core cycles of the edge that accepted its last beat. This holds for a snapshot followed by idle time (no later snapshot is needed to push it out). With back-to-back good snapshots and m_det_ready held at 1, the engine takes at most 3,000 clk_core cycles per snapshot in the steady state.
+Snapshots are processed in the order they arrive. With m_det_ready held at 1 and the engine idle, the last record of a snapshot is offered within 4,500 clk_core cycles (7,060 with one butterfly) of the edge that accepted its last beat. This holds for a snapshot followed by idle time (no later snapshot is needed to push it out). With back-to-back good snapshots and m_det_ready held at 1, the engine takes at most 3,000 clk_core cycles per snapshot in the steady state.
 
 Register port
 -------------
@@ -344,7 +345,7 @@ The register port is a four-phase handshake sampled on rising edges of clk_reg.
 3. The master lowers reg_req.
 4. The block lowers reg_ack. The master raises reg_req again only after it has seen reg_ack = 0.
 
-reg_rdata is 0 while reg_ack is 0, and on the acknowledge of a write. A register of the register file is acknowledged on the second rising edge after reg_req is sampled at 1. An access that goes to the core (map entries, COMMAND, STATUS and the counters) is acknowledged when the core has carried it out, normally within 12 clk_reg cycles. It waits while the core is in reset, while a scatter is reading the map (map entries only, at most 200 clk_core cycles), and while a BIST run is pending or running (map entries only).
+reg_rdata is 0 while reg_ack is 0, and on the acknowledge of a write. A register of the register file is acknowledged on the second rising edge after reg_req is sampled at 1. An access that goes to the core (map entries, COMMAND, STATUS and the counters) is acknowledged when the core has carried it out, within 12 clk_reg cycles of its request. A copy of the configuration goes first after a write of CTRL or THRESHOLD and after either reset, and then the bound is 18 clk_reg cycles, from the request or from the core becoming ready, whichever is later. Map entries also wait while a scatter is reading the map (at most 200 clk_core cycles) and while a BIST run is pending or running.
 
 Register map
 ~~~~~~~~~~~~
@@ -427,6 +428,8 @@ reg_addr is a word address.
      - register file
      - read 0, writes ignored
 
+Bits that a row does not list read 0.
+
 The STATUS bits are these:
 
 .. list-table::
@@ -440,7 +443,7 @@ The STATUS bits are these:
      - set by COMMAND.MAP_LOADED, cleared by a core reset and by the start of a BIST run
    * - [1]
      - BUSY
-     - a snapshot is being received, held in a buffer, transformed or scanned
+     - a snapshot is being received, held in a buffer, transformed or scanned (records waiting in the queue after the scan do not count)
    * - [2]
      - BIST_RUNNING
      - a BIST run is pending, running or zero-filling the grids
@@ -486,7 +489,7 @@ Accesses that meet
 BIST
 ~~~~
 
-A BIST run tests all 11 macros with a March C- algorithm (up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0) on all 256 words with solid data backgrounds, through the macros' BIST ports. The grid banks are written on port B and read on port A. A run takes about 2,600 clk_core cycles, and the zero fill of both grids at most 512 more. The run destroys the channel map and the snapshot buffers, which is why the core waits for them to be empty. Software must load the map again and write MAP_LOADED before traffic resumes.
+A BIST run tests all 11 macros with a March C- algorithm (up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0) on all 256 words with solid data backgrounds, through the macros' BIST ports. The grid banks are written on port B and read on port A. A run takes at most 2,600 clk_core cycles and the zero fill of both grids 512 more, so on an idle engine STATUS.BIST_RUNNING falls within 3,200 clk_core cycles of BIST_START's acknowledge. The run destroys the channel map and the snapshot buffers, which is why the core waits for them to be empty. Software must load the map again and write MAP_LOADED before traffic resumes.
 
 Resets
 ------
@@ -519,9 +522,9 @@ Core reset alone
 Register reset alone
 ~~~~~~~~~~~~~~~~~~~~
 
-- reg_ack is 0 and reg_rdata is 0 while the register side is in reset, and requests are not taken.
-- The register file returns to its reset values, and the register side then sends that configuration to the core, so ENABLE becomes 0 in the core. The engine stops taking snapshots at the next boundary, and every snapshot already accepted is processed to its records.
-- An access in progress when rst_reg_n falls is either carried out in the core exactly as issued, or not at all. It is never carried out with other data, because the held address and data of a crossing have no reset. It is not acknowledged.
+- reg_ack is 0 and reg_rdata is 0 while the register side is in reset, and requests are not taken. A request still high when the reset ends is taken as a new access at the next rising edge.
+- The register file returns to its reset values, and the register side then sends that configuration to the core, which takes it within 12 clk_reg cycles of the end of the reset, so ENABLE becomes 0 in the core. The engine stops taking snapshots at the next boundary, and every snapshot already accepted is processed to its records.
+- An access in progress when rst_reg_n falls is either carried out in the core exactly as issued, or not at all. It is never carried out with other data, because the held address and data of a crossing have no reset. It is not acknowledged. A map access that is still waiting in the core for a scatter or a BIST run is dropped, so it holds back neither the configuration nor the accesses after it.
 - The map, the counters, MAP_VALID and the record queue are not affected.
 
 Both resets
@@ -537,4 +540,6 @@ With test_mode = 1 the SRAM enables are held at 0, so no macro is accessed while
 Releases
 --------
 
-Release 1.0 has no STALL_COUNT. Its address 0x008 is one of the others, so it reads 0, ignores writes and is acknowledged by the register file. Release 1.1 adds STALL_COUNT at 0x008. It is read through the core and acknowledged with the timing of the other counters, a write to it is ignored, and CLEAR_COUNTERS and a core reset clear it with them. Nothing else at the ports or registers differs between the two releases.
+Release 1.0 has no STALL_COUNT. Its address 0x008 is one of the others, so it reads 0, ignores writes and is acknowledged by the register file. Release 1.1 adds STALL_COUNT at 0x008. It is read through the core and acknowledged with the timing of the other counters, a write to it is ignored, and CLEAR_COUNTERS and a core reset clear it with them.
+
+Release 1.0 also differs from this document at two resets. A register reset that cuts a map access waiting in the core for a scatter or a BIST run leaves that access in the core until it is carried out, and the reset configuration and every later access wait behind it. A MAP_LOADED that a core reset cuts is sent again after the reset and sets MAP_VALID. Release 1.1 behaves as sections "Core reset alone" and "Register reset alone" state. Nothing else at the ports or registers differs between the two releases.

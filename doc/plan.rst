@@ -238,7 +238,7 @@ The grid has these layers:
 layer        use                                     width      pitch and place
 ============ ======================================= ========== =====================================================
 Metal1       rails along the standard-cell rows      0.44 um    every row, cut 2 um short of each macro
-Metal4       straps joining the rails to Metal5      2 um       VDD and VSS pair every W / 80, none under a tap
+Metal4       straps joining the rails to Metal5      2 um       VDD and VSS pair every W / 160
 Metal5       horizontal straps across the spine      5 um       VDD and VSS every 30.24 um (8 rows)
 Metal5       macro grid over each SRAM               4 um       24 um, crossing the macros' Metal4 supply pins
 TopMetal1    vertical straps, full height            6 um       VDD and VSS pair every W / 20
@@ -252,14 +252,14 @@ The first power estimate was about 100 mW, half of it SRAM access, or 83 mA per 
 IR drop
 ~~~~~~~
 
-Static drop must stay within 2% per rail at 1.25 times the workload power. Drop is linear in current, so the limit at the workload power is 2% / 1.25 = 1.6%, or 19.2 mV at 1.2 V. Sign-off runs it at the workload's average power.
+Static drop must stay within 2% per rail at 1.25 times the workload power. Drop is linear in current, so the limit at the workload power is 2% / 1.25 = 1.6%, or 19.2 mV at 1.2 V. Sign-off runs it at the average power of the workload's sustained window of back-to-back detections.
 
 The average understates the grid rows. During its FFT each bank of the active grid reads and writes every cycle for 2,560 cycles (18 us, which the supply grid sees as DC), but over the run each bank averages only about 0.51 of that rate. The active row draws about 41 mA during its FFT against 21 mA on average (estimates). Static drop is therefore also run with the activity of one FFT on grid 0, and then of one FFT on grid 1, each against 1.6%. The Metal5 straps over both rows are sized for these runs.
 
 Electromigration
 ~~~~~~~~~~~~~~~~
 
-Electromigration is judged at the run's average current, because each row's long-term current is that average. The limits start from the DC current density in the kit's technology LEF, which is halved for the mission profile (see *Electromigration derating*). Supply straps and vias are held to 70% of the derated limit at 1.25 times the peak workload. Sign-off writes segment currents at the workload, so our script compares them with the last column.
+Electromigration is judged at the average current of the workload's sustained window, because each row's long-term current under back-to-back detections is that average. The limits start from the DC current density in the kit's technology LEF, which is halved for the mission profile (see *Electromigration derating*). Supply straps and vias are held to 70% of the derated limit at 1.25 times the peak workload. Sign-off writes segment currents at the workload, so our script compares them with the last column.
 
 =============== ============ ============== ======================== ==========================
 layer           LEF limit    derated x 0.5  supply target, 1.25 x    same target at workload
@@ -347,65 +347,15 @@ Our own scripts cover what the command does not measure:
 
 The testbench prints ``FIGURE cycles_per_detection N`` from its sustained workload run, and that run gives the activity for power.
 
-ECO 1: stall counter
---------------------
+Stall counter (release 1.1)
+---------------------------
 
-Release 1.1 adds STALL_COUNT at 0x008, the number of clk_core cycles in which m_det_valid is 1 and m_det_ready is 0, as *Loddon-ASE interface* specifies. It is made as an ECO on the released database of release 1.0, whose sources and stage scripts stay as they are, so that make still rebuilds release 1.0 exactly.
+Release 1.1 adds STALL_COUNT at 0x008, the number of clk_core cycles in which m_det_valid is 1 and m_det_ready is 0, as *Loddon-ASE interface* specifies. It is laid out from the RTL by the same flow as release 1.0, together with the mends of the register reset and the core reset that *Loddon-ASE interface* gives under "Releases".
 
 Logic
 ~~~~~
 
 ``ase_stall_counter`` registers the stall condition and delays CLEAR_COUNTERS by one flop, so that the clear and the registered stall refer to the same cycle, and counts to 0xFFFF, where it stops. The register file forwards 0x008 to the core, and the agent's address decode widens from three to four bits. That is 18 new flops on clk_core (16 count bits, the stall flop and the delayed clear). The crossing already carries reg_addr[7:0] and is unchanged.
 
-The RTL, bench and model changes are patches in ``eco/``, which make applies to a copy of the sources under ``build/eco1/src``. The copy is synthesized with the release's settings.
+An ECO on the released database of release 1.0 was built first. Its scripts and patches stay in ``eco/`` and its sign-off configuration in ``signoff/loddon_ase_eco1.toml``, outside make and CI, and they run at commit 70af3b2 (*ECO 1 on the released database*).
 
-Import
-~~~~~~
-
-``eco/cone_diff.py`` compares the two synthesized netlists register by register. A register is known by the name of its output net, since synthesis may give merged equal registers the instance name of any of them, and registers with anonymous outputs are matched by the structure of their inputs. A cone whose structure differs is proved to keep its function, because synthesis restructures logic that the change does not touch (2,953 cones on this change). Up to 20 leaves every input pattern is simulated, and larger cones go to the SMT solver z3. An undecided cone counts as changed. The result on the patched copy:
-
-=============================== ==========================================================
-item                            count
-=============================== ==========================================================
-new registers                   18, all in ``ase_stall_counter``
-changed registers               33: xfer_hold_rdata[26:0] of the agent's receiver, the three command flops, and access_pending, state[2] and state[4] of the register port
-gates in their cones            260, with 415 synthesis buffers left out
-release cells swept             135 in the first build, 14 of them buffers and 8 antenna diodes, that drove only the replaced cones
-=============================== ==========================================================
-
-The ECO stage (``eco/eco1.tcl``) creates the new flops as scan flops and the cones' gates from the new netlist, joins each cone's leaves (register outputs, ports, macro outputs) to the released database, and sweeps what drives nothing. Each leaf load is then moved to the nearest net of the leaf's buffer tree that has fanout to spare.
-
-Clock and scan
-~~~~~~~~~~~~~~
-
-The clock tree was built to the Liberty fanout limit of 8, which sign-off applies to clock nets too. The 18 flops therefore hang on three new leaf buffers of six sinks. No buffer two levels above the flops near them has three loads to spare, so the leaves take a new buffer at that level, fed from a buffer three levels up with one load to spare. The stage chooses that buffer by clock arrival. The free tree's 81 flops within 150 um of the new ones see the clock at 2.104 ns at slow, and the stage takes the buffer within 300 um that gives the new flops the same arrival (2.098 ns predicted, from clkbuf_2_3_0_clk_core_west_tap_3_net, 198 um away). The stall counter's enable is an event, as are those of the three release counters, none of which is gated, so its flops are not gated either.
-
-The new flops form one string in x order, stitched into the clk_core chain link whose ends lie nearest. Chain 4 grows from 1,224 to 1,242 flops, within 2% of the other core chains.
-
-Placement, repair and routing
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Each new cell starts at the mean of the pins that it connects to and is legalized with every start cell locked. Repair may buffer only new and changed nets and size only new cells, since every start cell and every unchanged net is held. The release's extraction stands for the held nets and placement estimates for the others. The repair targets are the release's own worst slacks, +0.191 ns setup at slow and +0.057 ns hold at fast, so no new path ends below them.
-
-Only the new and changed nets are routed, and every other wire of the release is kept (``eco/route_changed_nets.tcl``). In a scratch copy of the database each held net becomes special, with its wire as special wiring, so the router treats it as fixed and never reads back the release's wrong-way jogs at the SRAM pins. The scratch copy also drops the release's stored global routes and pin access, which stopped the router (DRT-0218) and crashed its write-back. The routed wires are then copied into the real database, and the step compares every held net, cell and port with its input and checks each routed net for opens.
-
-A held wire on Metal1 or Metal2 over a new cell can block its pins, so such nets are routed too (183 on this change). Where the router still ends on a marker against a held net after eight iterations, that net joins the list and the step runs again (``eco/route.sh``), with a last attempt of 64 iterations.
-
-Budgets of the ECO
-~~~~~~~~~~~~~~~~~~
-
-The goals of ``signoff/loddon_ase_eco1.toml`` come from the counts above, with margin for the repair and the antenna passes.
-
-=============================== ================= ==========================================================
-figure                          goal              from
-=============================== ================= ==========================================================
-cells_moved                     0                 every start cell locked
-cells_added                     at most 400       18 flops, 260 gates, 4 clock buffers, ties and repair buffers (299 in the first build)
-cells_removed                   at most 200       135 cells of the replaced cones
-nets_rerouted                   at most 1,000     466 new and changed nets, 183 held nets over new cells, and the held nets that the router's markers name (66 in four attempts); 820 in the first build
-synthesized cells               at most 93,000    92,166 in sign-off's size check (91,616 at release 1.0)
-scan chains                     within 10%        chain 4 at 1,242 against 1,222 to 1,224
-timing                          every limit       the release's +0.191 ns setup and +0.057 ns hold not given away
-=============================== ================= ==========================================================
-
-The ECO restarts from the saved released database (``make eco1-restart``), so that it can run in a session of its own after a clean build of release 1.0.
