@@ -121,3 +121,18 @@ drc-extra:
 	signoff run build/signoff_extra/loddon_ase_extra_drc.toml --only drc -D build=$(BUILD) \
 	  --out build/signoff_extra/out -j $(NUM_CORES)
 
+
+# POWER ON THE WHOLE WORKLOAD RUN
+# Sign-off judges power on the workload's sustained window. This run judges
+# power and IR on the whole workload run instead, in a configuration written
+# from the sign-off one, and runs the supply EM and one-grid IR checks on it,
+# so that the two can be compared on one build.
+.PHONY: power-whole-run
+WHOLE = build/signoff_whole
+power-whole-run:
+	mkdir -p $(WHOLE)
+	sed -e '/^\[power\]$$/,/^to_ns = /d' signoff/loddon_ase.toml > $(WHOLE)/loddon_ase_whole.toml
+	! grep -q 'steady_' $(WHOLE)/loddon_ase_whole.toml
+	signoff run $(WHOLE)/loddon_ase_whole.toml --only power,ir -D build=$(BUILD) --out $(WHOLE)/out -j $(NUM_CORES)
+	$(MAKE) --no-print-directory BUILD=$(BUILD) CHECKS=$(WHOLE)/checks SIGNOFF_OUT=$(WHOLE)/out \
+	  TYPICAL_SPEF=build/signoff/loddon_ase/parasitics/typ_1p20V_25C.spef check-em-supply check-ir-rows

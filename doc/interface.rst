@@ -517,6 +517,7 @@ Core reset alone
 - s_axis_tready is 0 and m_det_valid is 0 (m_det_data 0) while the core is in reset and not ready. Records in the queue and snapshots in process are lost.
 - The core zero-fills both grids (at most 512 cycles), clears MAP_VALID, the counters and the BIST flags. The map contents are undefined after a core reset, because the reset can interrupt a map access. Software must load the map and write MAP_LOADED, so s_axis_tready stays 0 until then.
 - The register file keeps its values. When the core is ready again, the register side sends the whole configuration to the core before any other access, so the core never runs on values that software did not write.
+- A write of COMMAND with MAP_LOADED whose request the register port samples at or before the second rising clk_reg edge after rst_core_n falls, and that has not been acknowledged by then, does not set MAP_VALID, because it was meant for the map from before the reset. Its other bits are carried out when the core is ready. A MAP_LOADED sampled after that edge is carried out when the core is ready and sets MAP_VALID.
 - Register accesses to the core wait while the core is in reset and are then carried out. reg_ack is never given for data from a core in reset. The configuration crosses first, so an access that is still waiting when the core becomes ready takes at least as long from that moment to its reg_ack as a fresh access to the core takes from its request.
 
 Register reset alone

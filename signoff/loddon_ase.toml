@@ -91,6 +91,18 @@ fails = "bench:run/test=bist"
 patch = "tests/faults/stall_clear_not_delayed.patch"
 fails = "bench:run/test=flow_control"
 
+[[fault]]
+patch = "tests/faults/map_access_not_dropped.patch"
+fails = "bench:run/test=reset_reg"
+
+[[fault]]
+patch = "tests/faults/map_loaded_not_cut.patch"
+fails = "bench:run/test=reset_core"
+
+[[fault]]
+patch = "tests/faults/shift_assertions_on.patch"
+fails = "bench:run/test=single"
+
 # POWER
 # Power, and with it the IR drop and the supply and clock-trunk current
 # checks, is judged on the sustained run of back-to-back detections, the

@@ -36,6 +36,8 @@ module ase_tb;
   localparam int CORE_QUIET_CYCLES = 19;   // three synchronizer edges, then 16 cycles not ready
   localparam int REG_QUIET_CYCLES  = 3;
   localparam int RESET_CYCLES      = 3;
+  localparam int CONFIG_CYCLES     = 12;   // a configuration change reaches the core
+  localparam int CONFIG_ACK_EDGES  = 20;   // 18 cycles, with a configuration copy ahead of the access
 
   // BENCH SIZES
   localparam int MAX_BEATS     = 16384;
@@ -45,6 +47,7 @@ module ase_tb;
   localparam int REG_TIMEOUT   = 20000;
   localparam real REG_PERIOD_NS = 20.0;
   localparam real REG_PHASE_NS  = 3.37;   // non-integer, so the two clocks drift against each other
+  localparam real SHIFT_PERIOD_NS = 50.0;
 
   // CLOCKS AND RESETS
   real  period_ns = 7.14;
@@ -52,15 +55,28 @@ module ase_tb;
   logic clk_reg = 1'b0;
   logic rst_core_n = 1'b1;
   logic rst_reg_n = 1'b1;
+  bit   core_clock_on = 1'b1;   // cleared, the clock stops at its next falling edge
+  bit   reg_clock_on = 1'b1;
+  bit   shift_clocks = 1'b0;    // both clocks at the scan shift period
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
-    forever #(period_ns / 2.0) clk_core = ~clk_core;
+    forever begin
+      #((shift_clocks ? SHIFT_PERIOD_NS : period_ns) / 2.0);
+      clk_core = ~clk_core;
+      if (!clk_core && !core_clock_on)
+        wait (core_clock_on);
+    end
   end
 
   initial begin
     #(REG_PHASE_NS);
-    forever #(REG_PERIOD_NS / 2.0) clk_reg = ~clk_reg;
+    forever begin
+      #((shift_clocks ? SHIFT_PERIOD_NS : REG_PERIOD_NS) / 2.0);
+      clk_reg = ~clk_reg;
+      if (!clk_reg && !reg_clock_on)
+        wait (reg_clock_on);
+    end
   end
 
   longint core_cycle = 0;
@@ -265,9 +281,14 @@ module ase_tb;
   bit          tuser_force = 1'b0;
   logic [23:0] tuser_forced = '0;
 
+  // A snapshot to be scanned with the reset threshold is expected to give the case records with a
+  // non-zero p0[31:18]. That holds exactly for snapshots with no peak from 0x10001 to 0x3ffff.
+  bit reset_threshold_scan = 1'b0;
+
   function automatic void push_expected(input int snap);
     expected_t entry;
     int        source;
+    int        kept;
     source = record_source >= 0 ? record_source : snap;
     if (accepted_count == MAX_ACCEPTED)
       fail("too many snapshots in one run");
@@ -276,15 +297,21 @@ module ase_tb;
     accepted_last_beat[accepted_count] = -1;
     accepted_done[accepted_count] = -1;
     if (snap_good[snap]) begin
+      kept = 0;
       for (int r = 0; r < snap_rec_count[source]; r++) begin
         entry.record = record_mem[snap_rec_first[source] + r];
+        if (reset_threshold_scan && entry.record[63:50] == 14'd0)
+          continue;
         if (tuser_force)
           entry.record[23:0] = tuser_forced;
         entry.accepted = 16'(accepted_count);
-        entry.last = (r == snap_rec_count[source] - 1);
+        entry.last = 1'b0;
         entry.loose = threshold_unsure;
         expect_q.push_back(entry);
+        kept++;
       end
+      if (kept > 0)
+        expect_q[expect_q.size() - 1].last = 1'b1;
     end
     accepted_count++;
   endfunction
@@ -621,6 +648,31 @@ module ase_tb;
     send_beats(snap_first[first], snap_first[last]);
   endtask
 
+  // SCAN SHIFT NOISE
+  // Every functional input takes a random value after each rising edge of its clock.
+  bit scan_noise = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (scan_noise) begin
+      #1;
+      s_axis_tvalid = random32() % 2 == 1;
+      s_axis_tdata = random32();
+      s_axis_tlast = random32() % 2 == 1;
+      s_axis_tuser = 24'(random32());
+      scan_in = 8'(random32());
+    end
+  end
+
+  always @(posedge clk_reg) begin
+    if (scan_noise) begin
+      #1;
+      reg_req = random32() % 2 == 1;
+      reg_we = random32() % 2 == 1;
+      reg_addr = 10'(random32());
+      reg_wdata = random32();
+    end
+  end
+
   // RECORD SINK
   int stall_left = 0;
   bit ready_after_valid = 1'b0;   // a sink that raises ready only once it sees a record
@@ -645,7 +697,9 @@ module ase_tb;
   always @(posedge clk_core) begin
     automatic bit offered = m_det_valid && !m_det_ready;
     #1;
-    if (ready_scripted) begin
+    if (scan_noise) begin
+      m_det_ready <= random32() % 2 == 1;
+    end else if (ready_scripted) begin
       while (ready_script.size() != 0 && ready_script[0].cycle <= core_cycle) begin
         ready_level = ready_script[0].level;
         void'(ready_script.pop_front());
@@ -710,6 +764,8 @@ module ase_tb;
       end
       if (reg_ack)
         break;
+      if (timed && core_address(address) && core_ack_limit > 0 && edges >= core_ack_limit)
+        fail($sformatf("no reg_ack for core access to %03h in %0d clk_reg edges", address, core_ack_limit));
       if (edges > REG_TIMEOUT)
         fail($sformatf("no reg_ack for %s of address %03h in %0d clk_reg cycles", write ? "write" : "read",
                        address, REG_TIMEOUT));
@@ -720,9 +776,6 @@ module ase_tb;
     if (timed && !core_address(address) && edges != RF_ACK_EDGES)
       fail($sformatf("register-file access to %03h acknowledged after %0d edges, expected %0d", address, edges,
                      RF_ACK_EDGES));
-    if (timed && core_address(address) && core_ack_limit > 0 && edges > core_ack_limit)
-      fail($sformatf("core access to %03h acknowledged after %0d clk_reg edges, limit %0d", address, edges,
-                     core_ack_limit));
     if (core_address(address) && core_sync != 0 && core_reset_fall < start - 2.0 * REG_PERIOD_NS)
       fail($sformatf("access to %03h acknowledged while the core is in reset", address));
 
@@ -905,6 +958,18 @@ module ase_tb;
   // WAITING
   task automatic wait_core(input int cycles);
     repeat (cycles) @(posedge clk_core);
+  endtask
+
+  task automatic wait_idle(input string what);
+    logic [31:0] status;
+    int          reads;
+    reads = 0;
+    do begin
+      read_status(status);
+      reads++;
+      if (reads > 2000)
+        fail($sformatf("%s: BUSY still 1 after %0d reads of STATUS", what, reads));
+    end while (status[STATUS_BUSY]);
   endtask
 
   // Waits until every beat is sent and every expected record taken, then watches for strays.
@@ -1392,6 +1457,77 @@ module ase_tb;
     expect_counters("after snapshots received in test mode");
   endtask
 
+  // Functional inputs run random through a scan shift. The bench judges no output until both
+  // resets have been applied after it, since a netlist with scan chains shifts its own data.
+  task automatic run_scan_random();
+    int shift_cycles;
+    threshold_unsure = 1'b0;
+    threshold_unsure_recent = 1'b0;
+    configure("single");
+    send_snapshots(0, 2);
+    drain(2 * LATENCY_LIMIT + 2000, "snapshots before scan shift");
+
+    // shift with random inputs
+    judge_core = 1'b0;
+    judge_reg = 1'b0;
+    core_clock_on = 1'b0;
+    reg_clock_on = 1'b0;
+    #(2.0 * REG_PERIOD_NS);
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    shift_clocks = 1'b1;
+    scan_noise = 1'b1;
+    core_clock_on = 1'b1;
+    #(SHIFT_PERIOD_NS / 4.0);
+    reg_clock_on = 1'b1;
+    shift_cycles = random_range(1500, 2500);
+    repeat (shift_cycles) @(posedge clk_core);
+
+    // resets applied as test mode ends
+    core_clock_on = 1'b0;
+    reg_clock_on = 1'b0;
+    #(2.0 * SHIFT_PERIOD_NS);
+    scan_noise = 1'b0;
+    drive_gap();
+    reg_req = 1'b0;
+    reg_we = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    scan_in = '0;
+    scan_en = 1'b0;
+    rst_core_n = 1'b0;
+    rst_reg_n = 1'b0;
+    #(SHIFT_PERIOD_NS / 4.0);
+    test_mode = 1'b0;
+    shift_clocks = 1'b0;
+    forbid_enable = 1'b1;
+    forbid_bist = 1'b0;
+    ready_scripted = 1'b0;
+    core_clock_on = 1'b1;
+    reg_clock_on = 1'b1;
+    repeat (4) @(posedge clk_reg);
+    judge_core = 1'b1;
+    judge_reg = 1'b1;
+    @(posedge clk_core);
+    #(period_ns * 0.4);
+    rst_core_n = 1'b1;
+    @(posedge clk_reg);
+    #(REG_PERIOD_NS * 0.6);
+    rst_reg_n = 1'b1;
+    wait_core(300);
+    $display("scan shift: %0d cycles of both clocks at %0.1f ns", shift_cycles, SHIFT_PERIOD_NS);
+
+    // reset values, then traffic
+    expect_read(ADDR_CTRL, 32'h0, '1, "CTRL after scan shift");
+    expect_read(ADDR_THRESHOLD, THRESHOLD_RESET, '1, "THRESHOLD after scan shift");
+    expect_status(0, 0, 0, 0, "STATUS after scan shift");
+    expect_counters("counters after scan shift");
+    configure("single");
+    send_snapshots(0, snap_count);
+    drain(snap_count * 8000 + 20000, "snapshots after scan shift");
+    expect_counters("after scan shift");
+  endtask
+
   // The low bits of 0x018, 0x025, 0x046, 0x087 and 0x205 name a core register, so each of them
   // catches a decode that drops one higher address bit.
   localparam int UNUSED_ADDRESSES = 13;
@@ -1730,6 +1866,54 @@ module ase_tb;
     expect_counters("after a core reset in a stall");
   endtask
 
+  // A core reset that falls up to six clk_reg cycles after the edge that samples a MAP_LOADED.
+  task automatic run_map_loaded_cut();
+    logic [31:0] data;
+    bit          done;
+    threshold_unsure = 1'b0;
+    threshold_unsure_recent = 1'b0;
+    configure("single");
+    send_snapshots(0, 2);
+    drain(2 * LATENCY_LIMIT + 2000, "snapshots before a MAP_LOADED cut by a core reset");
+    for (int i = 0; i < 7; i++) begin
+      automatic real offset = 0.1 + 0.95 * real'(i);
+      automatic int  snap = i % snap_count;
+      wait_idle("engine before a MAP_LOADED cut by a core reset");
+
+      // MAP_LOADED cut by a core reset
+      fork
+        begin
+          wait (!rst_core_n);
+          #1;
+          send_snapshots(snap, snap + 1);
+        end
+      join_none
+      fork
+        reg_transfer(1'b1, ADDR_COMMAND, CMD_MAP_LOADED, data, done);
+        begin
+          wait (reg_req);
+          @(posedge clk_reg);
+          #(REG_PERIOD_NS * offset);
+          rst_core_n = 1'b0;
+          #(period_ns * RESET_CYCLES);
+          rst_core_n = 1'b1;
+        end
+      join
+      expect_status(0, -1, 0, 0, $sformatf("STATUS after a MAP_LOADED with a core reset %0.2f clk_reg cycles after %s", offset,
+                                           "the edge that sampled its request"));
+
+      // no beat before a new MAP_LOADED
+      wait_reset_done();
+      wait_core(600);
+      if (!stream_busy || in_snapshot)
+        fail("snapshot accepted after a core reset cut MAP_LOADED");
+      load_map(1'b1);
+      map_loaded();
+      drain(LATENCY_LIMIT + 2000, "snapshot offered across a MAP_LOADED cut by a core reset");
+    end
+    expect_counters("after MAP_LOADED cut by core resets");
+  endtask
+
   task automatic run_reset_reg();
     logic [31:0] data;
     logic [15:0] old_value;
@@ -1826,6 +2010,127 @@ module ase_tb;
       expect_stall_count("STALL_COUNT read first after a register reset");
     end
     $display("%0d records checked, %0d weak records left open by the threshold change", records_checked, records_loose);
+  endtask
+
+  // Snapshots 3 and 8 of the targets case have no peak from 0x10001 to 0x3ffff, so their records
+  // with the reset threshold are known exactly.
+  task automatic run_reset_reg_map();
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [15:0] old_value;
+    logic [15:0] new_value;
+    logic [23:0] tuser;
+    bit          done;
+    threshold_unsure = 1'b0;
+    threshold_unsure_recent = 1'b0;
+    configure("targets");
+    if (snap_count < 9 || case_threshold >= THRESHOLD_RESET)
+      fail("targets case must hold nine snapshots and a threshold below the reset value");
+
+    // map access behind the scatter
+    for (int i = 0; i < 6; i++) begin
+      automatic bit write = i % 2 == 0;
+      automatic int k = random_range(SNAPSHOT_BEATS, 255);
+      automatic int snap = i % 2 == 0 ? 3 : 8;
+      write_map_entry(k, 16'(random32()));
+      old_value = map_model[k];
+      new_value = ~old_value;
+      reg_write(ADDR_THRESHOLD, 32'h8000);
+      set_enable(1'b1);
+      wait_idle("engine before a snapshot with a cut map access");
+      reset_threshold_scan = 1'b1;
+      send_snapshots(snap, snap + 1);
+      reset_threshold_scan = 1'b0;
+      wait_core(5);
+      fork
+        reg_transfer(write, ADDR_MAP + 10'(k), {16'(random32()), new_value}, data, done);
+        begin
+          wait (reg_req);
+          repeat (6 + i) @(posedge clk_reg);
+          #(REG_PERIOD_NS * (0.3 - 0.05 * real'(i)));
+          rst_reg_n = 1'b0;
+          #(REG_PERIOD_NS * RESET_CYCLES);
+          rst_reg_n = 1'b1;
+        end
+      join
+      if (done)
+        fail("map access acknowledged before the register reset that was to cut it");
+
+      // ENABLE 0 before the scatter ends
+      enable_generation++;
+      wait (reg_quiet == 0);
+      repeat (CONFIG_CYCLES) @(posedge clk_reg);
+      forbid_enable = 1'b1;
+      if (s_axis_tready)
+        fail($sformatf("s_axis_tready is 1 %0d clk_reg cycles after a register reset that cut a map %s", CONFIG_CYCLES,
+                       write ? "write" : "read"));
+      fork
+        send_snapshots(5, 6);
+      join_none
+      wait_core(400);
+      stream_abort = 1'b1;
+      wait (!stream_busy);
+      drain(LATENCY_LIMIT + 2000, "snapshot scanned with the reset threshold");
+      wait_idle("engine after a snapshot scanned with the reset threshold");
+
+      // entry old or as written
+      reg_read(ADDR_MAP + 10'(k), data);
+      if (data[15:0] != old_value && !(write && data[15:0] == new_value))
+        fail($sformatf("map entry %0d is %04h after a register reset cut its %s, old %04h, written %04h", k, data[15:0],
+                       write ? "write" : "read", old_value, new_value));
+      map_model[k] = data[15:0];
+    end
+
+    // map write behind a pending BIST run
+    reg_write(ADDR_THRESHOLD, case_threshold);
+    set_enable(1'b1);
+    wait_idle("engine before the held snapshots");
+    ready_script.delete();
+    ready_level = 1'b0;
+    ready_scripted = 1'b1;
+    send_snapshots(0, 1);
+    reset_threshold_scan = 1'b1;
+    send_snapshots(3, 4);
+    send_snapshots(8, 9);
+    tuser = beat_mem[snap_first[3]][55:32];
+    send_as(3, 3, tuser ^ 24'h5a5a5a);
+    reset_threshold_scan = 1'b0;
+    wait_core(3000);
+    if (s_axis_tready || !m_det_valid)
+      fail("record queue and snapshot buffers not full with m_det_ready held at 0");
+    start_bist();
+    new_value = 16'(random32());
+    fork
+      reg_transfer(1'b1, ADDR_MAP + 10'd7, {16'(random32()), new_value}, data, done);
+      begin
+        wait (reg_req);
+        repeat (8) @(posedge clk_reg);
+        #(REG_PERIOD_NS * 0.4);
+        rst_reg_n = 1'b0;
+        #(REG_PERIOD_NS * RESET_CYCLES);
+        rst_reg_n = 1'b1;
+      end
+    join
+    if (done)
+      fail("map write acknowledged while a BIST run was pending");
+    enable_generation++;
+    wait (reg_quiet == 0);
+    core_ack_limit = CONFIG_ACK_EDGES;
+    read_status(status);
+    core_ack_limit = 0;
+    forbid_enable = 1'b1;
+    if (!status[STATUS_BIST_RUNNING] || !status[STATUS_BUSY])
+      fail($sformatf("STATUS %08h after a register reset with a BIST run pending", status));
+    if (m_det_ready || !m_det_valid)
+      fail("m_det stall broke off before STATUS was read");
+
+    // held snapshots, then the BIST run
+    ready_from(core_cycle + 1, 1'b1);
+    drain(4 * LATENCY_LIMIT, "snapshots held behind a pending BIST run");
+    ready_scripted = 1'b0;
+    wait_bist_done(20000);
+    expect_status(0, 0, 0, 1, "after the BIST run behind a register reset");
+    expect_counters("after register resets that cut map accesses");
   endtask
 
   bit activity_busy = 1'b0;
@@ -1959,6 +2264,30 @@ module ase_tb;
     drain(100000, "traffic after resets in transfers");
   endtask
 
+  // TESTS APART
+  // These tests run in a process of their own, to keep the main process from growing. Verilator
+  // builds each process as one function, whose build time grows much faster than its length.
+  string apart_name = "";
+  bit    apart_start = 1'b0;
+  bit    apart_done = 1'b0;
+
+  initial begin
+    wait (apart_start);
+    case (apart_name)
+      "reset_reg_map":  run_reset_reg_map();
+      "map_loaded_cut": run_map_loaded_cut();
+      "scan_random":    run_scan_random();
+      default:          fail($sformatf("unknown test %s", apart_name));
+    endcase
+    apart_done = 1'b1;
+  end
+
+  task automatic run_apart(input string name);
+    apart_name = name;
+    apart_start = 1'b1;
+    wait (apart_done);
+  endtask
+
   // MAIN
   initial begin
     realtime limit_ns;
@@ -1998,11 +2327,19 @@ module ase_tb;
         run_single();
         run_map_change();
         run_test_mode_input();
+        run_apart("scan_random");
       end
       "map_edge":     run_case("map_edge");
-      "reset_core":   run_reset_core();
-      "reset_reg":    run_reset_reg();
+      "reset_core": begin
+        run_reset_core();
+        run_apart("map_loaded_cut");
+      end
+      "reset_reg": begin
+        run_reset_reg();
+        run_apart("reset_reg_map");
+      end
       "reset_both":   run_reset_both();
+      "reset_reg_map", "map_loaded_cut", "scan_random": run_apart(test_name);
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     wait_core(5000);
