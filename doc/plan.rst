@@ -238,14 +238,14 @@ The grid has these layers:
 layer        use                                     width      pitch and place
 ============ ======================================= ========== =====================================================
 Metal1       rails along the standard-cell rows      0.44 um    every row, cut 2 um short of each macro
-Metal4       straps joining the rails to Metal5      2 um       VDD and VSS pair every W / 160
+Metal4       straps joining the rails to Metal5      2 um       VDD and VSS pair every W / 80, none under a tap
 Metal5       horizontal straps across the spine      5 um       VDD and VSS every 30.24 um (8 rows)
 Metal5       macro grid over each SRAM               4 um       24 um, crossing the macros' Metal4 supply pins
 TopMetal1    vertical straps, full height            6 um       VDD and VSS pair every W / 20
 TopMetal1    tap straps, one pair at each tap        11.2 um    15.68 um at the centre tap (1.4 times, for its share)
 ============ ======================================= ========== =====================================================
 
-Current enters each tap strap, spreads north and south on it and turns east and west onto Metal5. A tap strap reaches down only to Metal5, so no via stack feeds tap current straight into one Metal1 rail. The rails reach Metal5 through the Metal4 straps, because pdngen inserts no stack from Metal1 to TopMetal1 once Metal5 lies in the core grid. The Metal5 straps have one width everywhere, since pdngen draws them across the full core, and the wide tap straps do the spreading that narrower Metal5 away from the taps would otherwise do. The crossbar competes for the Metal5 tracks, which is why it runs in the spine and not over the SRAMs.
+Current enters each tap strap, spreads north and south on it and turns east and west onto Metal5. A tap strap reaches down only to Metal5, so no via stack feeds tap current straight into one Metal1 rail. The rails reach Metal5 through the Metal4 straps, because pdngen inserts no stack from Metal1 to TopMetal1 once Metal5 lies in the core grid. The rails run parallel to the Metal5 straps and are joined to them at every Metal4 strap, so they carry a share of each tap's east-west current. Their densest segment lies about 76 um west of the east tap, not in the densest logic, and closer Metal4 straps raise it: at W / 160 it rose from 88.0% to 97.2% of the Metal1 target on the same netlist (*Release 1.1 from the RTL*). The Metal5 straps have one width everywhere, since pdngen draws them across the full core, and the wide tap straps do the spreading that narrower Metal5 away from the taps would otherwise do. The crossbar competes for the Metal5 tracks, which is why it runs in the spine and not over the SRAMs.
 
 The first power estimate was about 100 mW, half of it SRAM access, or 83 mA per rail at 1.2 V (estimate). The placed design puts the butterflies east of centre, so the two east taps carry 1.1 to 1.25 times an even fifth and the centre tap less than planned. Each tap strap is still sized as planned, the centre one for 1.4 times its share.
 

@@ -21,10 +21,11 @@ route: $(BUILD)/8_route.odb
 $(BUILD)/8_route.odb: $(BUILD)/7_grt.odb $(call stamp,flow/scripts/detail_route.tcl)
 	flow/scripts/run_stage.sh detail_route
 
-# Six ECO rounds, each a session of its own: two with a full reroute, two
+# Seven ECO rounds, each a session of its own: two with a full reroute, two
 # with an incremental global route, one that only sizes cells on the
-# extraction, and a last one that adds antenna diodes and sizes for margin.
-eco: $(BUILD)/9_eco_antenna.odb
+# extraction, one that adds antenna diodes and sizes for margin, and a last
+# one that buffers SRAM outputs near their limit and routes only those nets.
+eco: $(BUILD)/9_eco_outputs.odb
 ECO_SCRIPTS = flow/scripts/eco_procs.tcl flow/scripts/parasitics.tcl
 $(BUILD)/9_eco_1.odb: $(BUILD)/8_route.odb $(call stamp,flow/scripts/eco.tcl $(ECO_SCRIPTS))
 	ECO_ROUND=1 flow/scripts/run_stage.sh eco
@@ -38,12 +39,14 @@ $(BUILD)/9_eco_sized.odb: $(BUILD)/9_eco.odb $(call stamp,flow/scripts/eco_sizin
 	flow/scripts/run_stage.sh eco_sizing
 $(BUILD)/9_eco_antenna.odb: $(BUILD)/9_eco_sized.odb $(call stamp,flow/scripts/eco_antenna.tcl $(ECO_SCRIPTS))
 	flow/scripts/run_stage.sh eco_antenna
+$(BUILD)/9_eco_outputs.odb: $(BUILD)/9_eco_antenna.odb $(call stamp,flow/scripts/eco_outputs.tcl $(ECO_SCRIPTS))
+	flow/scripts/run_stage.sh eco_outputs
 
 FINAL = $(addprefix $(BUILD)/,10_final.odb 10_final.def 10_final.v 10_final.sdc 10_final.spef 10_final_slow.spef 10_final_fast.spef loddon_ase.lef)
 finish: $(FINAL)
 # make ECO=0 finishes the routed database as it is, without the ECO stage.
 ECO ?= 1
-FINISH_FROM = $(if $(filter 0,$(ECO)),8_route.odb,9_eco_antenna.odb)
+FINISH_FROM = $(if $(filter 0,$(ECO)),8_route.odb,9_eco_outputs.odb)
 $(FINAL) &: $(BUILD)/$(FINISH_FROM) $(call stamp,flow/scripts/finish.tcl flow/scripts/parasitics.tcl)
 	FINISH_FROM=$(FINISH_FROM) flow/scripts/run_stage.sh finish
 

@@ -110,6 +110,20 @@ class Shapes:
                 found.append((box, payload))
         return found
 
+    def crossing(self, layer, x0, y0, x1, y1):
+        """Shapes that overlap the rectangle spanned by two points."""
+        left, right = sorted((x0, x1))
+        bottom, top = sorted((y0, y1))
+        found = []
+        for bx in range(int(left // BIN_UM), int(right // BIN_UM) + 1):
+            for by in range(int(bottom // BIN_UM), int(top // BIN_UM) + 1):
+                for box, payload in self.bins.get((layer, bx, by), ()):
+                    if (box[0] - TOLERANCE_UM <= right and left <= box[2] + TOLERANCE_UM
+                            and box[1] - TOLERANCE_UM <= top and bottom <= box[3] + TOLERANCE_UM
+                            and (box, payload) not in found):
+                        found.append((box, payload))
+        return found
+
 
 def read_segments(path):
     """Rows of ir/NET.current.csv: both end nodes with their layers and the current in amperes."""
@@ -207,6 +221,8 @@ def main():
     pin_links = 0
     pin_link_ma = 0.0
     unmatched = []
+    via_current = defaultdict(float)
+    via_cuts = {}
     for net in args.nets:
         segments = read_segments(args.ir / f"{net}.current.csv")
         if args.fault:
@@ -220,8 +236,14 @@ def main():
                     unmatched.append(f"{net} via {layer0}-{layer1} at ({x0}, {y0})")
                     continue
                 # The two nodes of a via need not share a place, so either may find it.
-                vias = [payload[1] for _, payload in shapes[net].containing(layer, x1, y1) if payload[0] == "via"]
-                vias = vias or [payload[1] for _, payload in shapes[net].containing(layer, x0, y0)
+                vias = [(box, payload[1]) for box, payload in shapes[net].containing(layer, x1, y1)
+                        if payload[0] == "via"]
+                vias = vias or [(box, payload[1]) for box, payload in shapes[net].containing(layer, x0, y0)
+                                if payload[0] == "via"]
+                # Beside a tap strap the grid model also joins an array to a node of the
+                # strap above that lies next to it, so an edge whose nodes both miss
+                # takes the array that lies between them.
+                vias = vias or [(box, payload[1]) for box, payload in shapes[net].crossing(layer, x0, y0, x1, y1)
                                 if payload[0] == "via"]
                 if not vias:
                     if macros.containing("macro", x0, y0):
@@ -229,10 +251,12 @@ def main():
                         continue
                     unmatched.append(f"{net} {layer} at ({x0}, {y0})")
                     continue
-                # The grid model has one resistor for each via array, so the current
-                # goes to the smallest array found at the node.
-                size = min(vias)
-                unit = "cut"
+                # An array can carry several edges of the model, so its current is the
+                # sum of theirs, judged below. An edge goes to the smallest array found.
+                box, cuts = min(vias, key=lambda via: via[1])
+                via_current[(net, layer, box)] += milliamperes
+                via_cuts[(net, layer, box)] = cuts
+                continue
             else:
                 layer = layer0
                 if width is None:
@@ -268,6 +292,14 @@ def main():
             counted[layer] += 1
             if layer not in worst or percent > worst[layer][0]:
                 worst[layer] = (percent, milliamperes / size, unit, limit, net, (x0, y0))
+
+    for (net, layer, box), milliamperes in via_current.items():
+        cuts = via_cuts[(net, layer, box)]
+        limit = limits[layer] * DERATING * SUPPLY_SHARE
+        percent = milliamperes / cuts / limit * 100
+        counted[layer] += 1
+        if layer not in worst or percent > worst[layer][0]:
+            worst[layer] = (percent, milliamperes / cuts, "cut", limit, net, ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
 
     # RESULTS
     if unmatched:

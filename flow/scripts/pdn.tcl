@@ -49,15 +49,13 @@ set spine_offset [expr {$spine_pitch / 4.0}]
 
 # RAIL STUBS
 # Metal1 runs parallel to Metal5, so the rails reach it through Metal4 straps,
-# a pair at every odd multiple of W / 320. A rail segment carries the current
-# of the cells between its stub and the midpoint to the next, so the pitch
-# sets the Metal1 current density. W / 80 left 3.6% of the Metal1 target on
-# the average of the whole workload run, less than the sustained window of
-# back-to-back detections adds; W / 160 halves each span.
+# a pair at every odd multiple of W / 160. None lies under a tap pair, so no
+# tap current lands straight in a 0.44 um rail. At a pitch of W / 40 the rails
+# in the densest logic came close to the Metal1 target, hence W / 80.
 set stub_width 2.0
 set stub_spacing 4.0
-set stub_pitch [snap [expr {$die_width / 160.0}]]
-set stub_offset [snap [expr {$die_width / 320.0 - $core_left - ($stub_width + $stub_spacing) / 2.0}]]
+set stub_pitch [snap [expr {$die_width / 80.0}]]
+set stub_offset [snap [expr {$die_width / 160.0 - $core_left - ($stub_width + $stub_spacing) / 2.0}]]
 
 # CORE GRID
 # TopMetal2 is the chip's.
