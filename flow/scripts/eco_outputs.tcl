@@ -4,8 +4,8 @@
 # full reroute, and that route can still carry an SRAM output past its load
 # limit or an SRAM input past its slew limit. This round buffers each SRAM
 # output within 20% of its 64 fF limit, and each net whose slew at an SRAM
-# input is within 5% of the pin's limit, next to the SRAM pin. Only the nets
-# that it changes are routed, so every other wire stays.
+# input is within 5% of the pin's limit, next to the SRAM pin. The detailed
+# router then routes the whole block again from the new global routes.
 source $::env(PROJECT_DIR)/flow/scripts/common.tcl
 set ::clock_tree_built 1
 load_stage 9_eco_antenna.odb
@@ -95,12 +95,22 @@ dict for {net pin} $macro_input_nets {
     -buffer_name eco_din_final -net_name eco_din_final_net
   puts "ECO round $round: sg13g2_buf_4 ahead of [get_full_name $pin]"
 }
+
+# HOLD
+# The first run of this round took hold at fast from +0.052 to -0.018 ns
+# through the new route of unchanged nets (scan links into the peak unit's
+# held registers), so hold is repaired ahead of the route with a margin of
+# 0.1 ns at fast on round 6's extraction.
+repair_timing -hold -hold_margin 0.1 -max_buffer_percent 2
+
 set added {}
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]]} {
     $inst setPlacementStatus LOCKED
   } else {
-    if {![string match eco_d*_final* [$inst getName]]} { error "ECO round $round: new instance [$inst getName]" }
+    if {![string match eco_d*_final* [$inst getName]] && ![string match hold* [$inst getName]]} {
+      error "ECO round $round: new instance [$inst getName]"
+    }
     lappend added $inst
   }
 }
@@ -130,7 +140,7 @@ foreach name $changed_nets {
   set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-puts "ECO round $round: [llength $added] buffers, [llength $changed_nets] nets rerouted"
+puts "ECO round $round: [llength $added] buffers, [llength $changed_nets] nets changed"
 global_route -end_incremental -congestion_report_file $build/9_eco_congestion_$round.rpt
 detailed_route -output_drc $build/9_eco_drc_$round.rpt -droute_end_iter 64 -verbose 1
 if {[check_antennas -report_file $build/9_eco_antennas_$round.rpt] > 0} { error "ECO round $round: antenna violations" }
