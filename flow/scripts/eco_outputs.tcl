@@ -4,8 +4,8 @@
 # full reroute, and that route can still carry an SRAM output past its load
 # limit or an SRAM input past its slew limit. This round buffers each SRAM
 # output within 20% of its 64 fF limit, and each net whose slew at an SRAM
-# input is within 5% of the pin's limit, next to the SRAM pin. The detailed
-# router then routes the whole block again from the new global routes.
+# input is within 5% of the pin's limit, next to the SRAM pin, and routes the
+# block again.
 source $::env(PROJECT_DIR)/flow/scripts/common.tcl
 set ::clock_tree_built 1
 load_stage 9_eco_antenna.odb
@@ -136,11 +136,20 @@ foreach inst $added {
     if {[$net getName] ni $changed_nets} { lappend changed_nets [$net getName] }
   }
 }
-foreach name $changed_nets {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+
+# Every signal wire is taken up, as in rounds 3 to 6. A first run that took
+# up only the changed nets left eight clock trunk nets, which carry a
+# non-default rule, partly unextracted.
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
 }
-puts "ECO round $round: [llength $added] buffers, [llength $changed_nets] nets changed"
+puts "ECO round $round: [llength $added] buffers, [llength $changed_nets] nets changed, $rerouted nets rerouted"
 global_route -end_incremental -congestion_report_file $build/9_eco_congestion_$round.rpt
 detailed_route -output_drc $build/9_eco_drc_$round.rpt -droute_end_iter 64 -verbose 1
 if {[check_antennas -report_file $build/9_eco_antennas_$round.rpt] > 0} { error "ECO round $round: antenna violations" }
