@@ -151,7 +151,13 @@ foreach net [$block getNets] {
 }
 puts "ECO round $round: [llength $added] buffers, [llength $changed_nets] nets changed, $rerouted nets rerouted"
 global_route -end_incremental -congestion_report_file $build/9_eco_congestion_$round.rpt
-detailed_route -output_drc $build/9_eco_drc_$round.rpt -droute_end_iter 64 -verbose 1
+set route_args [list -output_drc $build/9_eco_drc_$round.rpt -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
+for {set pass 0} {$pass < 3 && [check_antennas -report_file $build/9_eco_antennas_$round.rpt] > 0} {incr pass} {
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+  detailed_placement
+  detailed_route {*}$route_args
+}
 if {[check_antennas -report_file $build/9_eco_antennas_$round.rpt] > 0} { error "ECO round $round: antenna violations" }
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
