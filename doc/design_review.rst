@@ -223,7 +223,7 @@ The plan of Loddon-ASE was reviewed against the requirements by working concrete
      - low
      - The clear of STALL_COUNT is delayed by one flop too, so both refer to the same cycle (18 flops).
      - bench cases, flow_control: CLEAR_COUNTERS in the cycle after, in and before a stall
-     - passes (ECO bench; the planted fault stall_clear_not_delayed fails it)
+     - passes (release 1.1 bench; the planted fault stall_clear_not_delayed fails it)
 
    * - E5
      - The ECO starts from the released routed database, which a clean build writes only after about 6.8 hours. The ECO and its sign-off add about 1.5 hours, past one session.
@@ -237,6 +237,6 @@ The plan of Loddon-ASE was reviewed against the requirements by working concrete
      - low
      - None in the RTL, since the plan prescribes E4's delayed clear and release 1.0's counters must not change. *Loddon-ASE interface* states both boundaries, and the bench holds each counter to its own. Aligning them would take E4's flop out again (17 flops).
      - flow_control: both boundaries measured at one clk_reg to clk_core phase; the planted fault stall_clear_not_delayed
-     - passes (ECO bench: stalls counted from the 16th cycle, records from the 15th); the difference stays, as the plan asks
+     - passes (release 1.1 bench: stalls counted from the 16th cycle, records from the 15th); the difference stays, as the plan asks
 
 The status column gives the latest run of each covering test. Routed and extracted figures come from the clean ``make signoff`` of commit 8286fd4 (release 1.0) unless the row names another run.

@@ -189,7 +189,18 @@ SDC              function-mode constraints as the flow wrote them               
 
 The constraints of each mode in the package source sign-off's procedure for the mean clock arrival. The package also holds them as the timer held them at every sign-off corner, which any timer can read.
 
-The Liberty views carry no on-chip variation. Their arcs are nominal, while sign-off derates every cell and net by 5%, so a chip-level run with the views sees the block's ports up to 0.4 ns optimistic (setup at the clk_core inputs, slow corner). Such a run must allow 0.4 ns at slow on the inputs, or time the block flat from its netlist and SPEF. It must also propagate the clock and take the budgets from the mean arrival above, not from the insertion delays that the views carry.
+The Liberty views carry no on-chip variation. Their arcs are nominal, while sign-off derates every cell and net by 5%, so a chip-level run with the views sees the block's ports optimistic on setup and on hold. Read back on the views of release 1.0, against the flat sign-off, they were optimistic by up to these figures (ns):
+
+================ ============ ============ ============ ============
+ports            setup, slow  setup, fast  hold, slow   hold, fast
+================ ============ ============ ============ ============
+clk_core inputs  0.40         0.16         0.32         0.13
+clk_core outputs 0.07         0.02         0.12         0.04
+clk_reg inputs   0.35         0.13         0.03         0.02
+clk_reg outputs  none         none         0.16         0.06
+================ ============ ============ ============ ============
+
+A chip-level run with the views must allow these figures on each port group and corner, or time the block flat from its netlist and SPEF. The read-back was not run on the views of release 1.1, which come from a new layout, so these allowances are those of release 1.0 and must be confirmed on release 1.1's views (``make view-readback``). A chip-level run must also propagate the clock and take the budgets from the mean arrival above, not from the insertion delays that the views carry.
 
 What the block expects of its neighbours
 ----------------------------------------
@@ -232,8 +243,4 @@ These are open at block level, though the block passed sign-off:
 Release 1.1
 -----------
 
-Release 1.1 is release 1.0 with STALL_COUNT at register 0x008, made as an ECO on the released database (*Loddon-ASE plan*, section "ECO 1: stall counter"). Ports, pins, outline, taps and modes are those of release 1.0. Software sees one more core register, whose lag and clear rule *Loddon-ASE interface* gives in section "Counters". In release 1.0, 0x008 reads 0 from the register file.
-
-The ECO adds 18 flops to scan chain 4, which grows from 1,224 to 1,242 flops. The other chains and every scan port are unchanged. The new flops hang on three new clock leaves under the free clk_core tree at the arrival of their neighbours.
-
-``make eco1-handoff`` collects the views of the ECO database (GDS, LEF, Liberty at three corners, netlist, SPEF and constraints) into build/handoff_eco1, with the same index as release 1.0's package, and ``make view-readback HANDOFF=build/handoff_eco1 SIGNOFF_OUT=build/signoff/loddon_ase_eco1`` reads them back. The tables above are those of release 1.0. Release 1.1 is not signed off yet, so no view of it is handed off.
+Release 1.1 is release 1.0 with STALL_COUNT at register 0x008 and the mends at the two resets that *Loddon-ASE interface* lists in section "Releases", laid out anew from the RTL. Ports, outline, taps and modes are those of release 1.0. The pin positions, the clock arrivals and the chain lengths are those of the new layout, which the tables above give. Software sees one more core register, whose lag and clear rule *Loddon-ASE interface* gives in section "Counters". In release 1.0, 0x008 reads 0 from the register file.

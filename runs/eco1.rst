@@ -101,3 +101,8 @@ Rebuild
 The rebuild runs ``make eco1-layout`` from the saved released database with the proved cones, in one make run this time. The cone comparison (run beforehand with the same script on the same netlists, whose output make took up) and the stage gave 18 new and 33 changed registers, 260 gates, 301 cells added and 149 removed (134 of them gates, 15 antenna diodes), 471 nets to route, and after repair +0.191 ns setup at slow and +0.057 ns hold at fast on estimates, as in the first build.
 
 Its route did not converge as fast. With 184 held nets over new cells routed from the start, four attempts of eight iterations ended at 124, 11, 5 and 107 violations and added 47, 10, 1 and 8 held nets to the list. The router's result is not monotone in the list, so the loop of short attempts is a poor search, and each attempt costs 25 to 35 minutes. A fifth attempt ended at 4 violations and added 1 held net, and the last attempt, of 64 iterations on 538 listed nets, was running when the session's time ran out. Its result and the rebuild's sign-off are not in this record. Routing the held nets around the new cells as a window from the start, or spreading the new cells' placement with the rows' free sites in view, are the next things to try.
+
+End of the ECO
+--------------
+
+The session's end stopped the last attempt, and the machine that held the released database and the ECO's build was then replaced, so neither the attempt's result nor the rebuild's sign-off exists. The next change to the block mended three defects of the RTL at its resets and in test mode and moved power to the workload's sustained window, which could have called for a change of the power grid that an ECO on the routed database cannot make. Release 1.1 was therefore laid out from the RTL with STALL_COUNT in the sources (*Release 1.1 from the RTL*). The ECO's scripts, patches and configuration stay in ``eco/`` and ``signoff/loddon_ase_eco1.toml`` and run at commit 70af3b2.

@@ -70,3 +70,11 @@ clean_8286fd4,signoff,0.191,0.00,0.057,0,0,2002179,clean_run.rst
 release_8286fd4,signoff,0.191,0.00,0.057,0,0,2002179,release_run.rst
 drc_extra_rules_8286fd4,drc,,,,,0,,drc_extra_rules.rst
 eco1_first_3b7f35c,signoff,0.094,0.00,0.042,0,0,2004495,eco1.rst
+r11_w80_global_route_d9faeb2,global_route,-1.787,-38.08,0.018,0,,,release_1_1.rst
+r11_w80_detail_route_d9faeb2,detail_route,-3.750,-215.65,0.018,0,0,,release_1_1.rst
+r11_w80_eco6_d9faeb2,eco,0.163,0.00,0.052,0,0,,release_1_1.rst
+r11_w160_global_route_788a460,global_route,-2.425,-53.60,-0.009,0,,,release_1_1.rst
+r11_w160_detail_route_788a460,detail_route,-5.856,-237.23,-0.026,0,0,,release_1_1.rst
+r11_w160_eco6_788a460,eco,0.160,0.00,0.047,0,0,,release_1_1.rst
+r11_eco7_fa2d3d7,eco,0.168,0.00,-0.018,0,0,,release_1_1.rst
+r11_eco7_fda2944,eco,0.168,0.00,0.034,0,0,,release_1_1.rst
