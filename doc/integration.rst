@@ -3,7 +3,7 @@ Loddon-ASE integration notes
 
 Loddon-ASE (``loddon_ase``) is the azimuth-elevation angle spectrum engine of the imaging-radar processor. It sits in a row of blocks between the range-Doppler processor to the north and the point-cloud post-processor to the south. Snapshots come in on the north edge, and detection records and the register port leave on the south edge. These notes give what chip integration needs to place, feed, clock, reset and test the block. The ports and registers themselves are specified in *Loddon-ASE interface*.
 
-The pin, tap, clock and scan tables below are generated from the layout of one build by ``scripts/integration_tables.py``, which reads the build folder, the sign-off output and our own check results of that build. Each table names the commit of its build, which is the last commit that changed the layout's sources. For release 1.0 that is 69e7131, and the same build was signed off as commit 8286fd4. The command that made them is on the first line of the generated file, and they are regenerated for every new build.
+The pin, tap, clock and scan tables below are generated from the layout of one build by ``scripts/integration_tables.py``, which reads the build folder, the sign-off output and our own check results of that build. Each table names the commit of its build, which is the last commit that changed the layout's sources. For release 1.1 that is e742ae7, and the same build was signed off at commit 76f1560. The command that made them is on the first line of the generated file, and they are regenerated for every new build.
 
 Outline and layers
 ------------------
@@ -56,7 +56,7 @@ The part is qualified to AEC-Q100 grade 1 for a 15-year mission at 125 C junctio
 - Every supply strap and via stays within 70% of the derated limit at 1.25 times the peak-workload current.
 - Every clock-trunk net stays within the derated limit on its average current.
 
-In the clean ``make signoff`` of commit 8286fd4 (release 1.0) the worst supply layer reached 96.4% of its limit and the worst trunk net 34.4%.
+In the sign-off of release 1.1 the worst supply layer (the Metal1 rails) reached 94.2% of its limit on the workload's sustained window, and the worst trunk net 41.1%.
 
 The chip's grid serves the same part and mission, so its straps and vias must be held to the derated limit at least. This includes the TopVia2 cuts onto the tap pins, whose counts in the tap table follow the block's own supply rule.
 
@@ -226,7 +226,7 @@ Not checked at block level
 Sign-off covers function, timing in both modes at the slow, typical and fast corners, the power grid, static IR drop, the kit's main DRC rules, its antenna deck and LVS. These were not checked at block level and are left to the chip or remain open:
 
 - Fill and density. The block has no metal fill, and the kit's density rules were not run. Fill and density must be done at chip level over the block.
-- The kit's extra DRC rules in every run. Sign-off leaves them out above 10,000 cells. One sign-off drc run with them included passed on the GDS of release 1.0 (862 rules, no marker, 87 minutes).
+- The kit's extra DRC rules in every run. Sign-off leaves them out above 10,000 cells. One sign-off drc run with them included passed on the GDS of release 1.0 (862 rules, no marker, 87 minutes). It was not run on the GDS of release 1.1.
 - Antenna beyond the kit's deck. The deck counts a driver that only a higher metal joins as protection. A stricter reading, with antenna diodes as the only protection, found three pins on two nets of the final GDS of commit aaedc8d over the ratio of 200 (216.6 at most, on B_ADDR[0] of grid 0 bank 2). That reading is no longer run. The last ECO round now places a diode at every SRAM input whose net spans 150 um or more, and no other net has a margin beyond the deck's.
 - Crosstalk. The timer computes no coupling delay or noise, on signals or clocks.
 - Scan capture (test_mode = 1, scan_en = 0) is not a timed mode of its own. Its paths are timed in function mode at 140 MHz, except those through test_mode, which only the shift mode times.
@@ -235,10 +235,10 @@ Sign-off covers function, timing in both modes at the slow, typical and fast cor
 
 These are open at block level, though the block passed sign-off:
 
-- Hold at the fast corner is thin, +0.057 ns in the sign-off of release 1.0, on a scan link from the THRESHOLD register to the scan input of a held column register of the peak unit.
-- Load margins are thin at the slow corner. A read-data register of grid 1 bank 1 drives 298.7 fF against its limit of 300 fF, and an SRAM BIST data input sees 0.575 ns of slew against 0.595 ns.
+- The Metal1 supply rails reach 94.2% of their current-density limit at 1.25 times peak, 76 um west of the east tap.
+- Hold at the fast corner is +0.093 ns in the sign-off of release 1.1, on scan links into the peak unit.
 - The flow's own final report counts antenna diodes as fanout and shows five pins over 8, the worst the clock buffer clk_core_gate_feed_4 at 14. Sign-off counts diodes as capacitance and passes.
-- Three RTL mutants survive sign-off's mutant run, because its testbench runs the kit's fault-free SRAM models. One of them (STATUS.BIST_FAIL leaving out grid 0 bank 1) is caught by our own BIST check with a faulty macro. The twelve testbench runs took 60 s together in the clean sign-off and 49 s in the release run, above the 40 s that sign-off recommends.
+- Three RTL mutants survive sign-off's mutant run, because its testbench runs the kit's fault-free SRAM models. One of them (STATUS.BIST_FAIL leaving out grid 0 bank 1) is caught by our own BIST check with a faulty macro. The twelve testbench runs took 43 s together in the sign-off of release 1.1, above the 40 s that sign-off recommends.
 
 Release 1.1
 -----------

@@ -78,3 +78,5 @@ r11_w160_detail_route_788a460,detail_route,-5.856,-237.23,-0.026,0,0,,release_1_
 r11_w160_eco6_788a460,eco,0.160,0.00,0.047,0,0,,release_1_1.rst
 r11_eco7_fa2d3d7,eco,0.168,0.00,-0.018,0,0,,release_1_1.rst
 r11_eco7_fda2944,eco,0.168,0.00,0.034,0,0,,release_1_1.rst
+r11_eco7_e742ae7,eco,0.153,0.00,0.093,0,0,,release_1_1.rst
+r11_signoff_e742ae7,signoff,0.153,0.00,0.093,0,0,,release_1_1.rst
