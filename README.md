@@ -24,6 +24,7 @@ Figures are from the sign-off of release 1.1 (`make layout` at commit e742ae7 an
 |---|---|---|---|---|
 | setup, slow 1.08 V 125 C, 5% OCV | >= 0 | +0.153 ns, TNS 0 | sign-off | met |
 | setup, typical / fast | >= 0 | +1.904 / +2.688 ns | sign-off | met |
+| shift mode, setup at slow | >= 0 | +2.377 ns | sign-off | met |
 | hold, slow / typical / fast | >= 0 | +0.231 / +0.147 / +0.093 ns in both modes | sign-off | met |
 | placed setup, slow, ideal clocks | within 5% (-0.36 ns) | -0.03 ns, TNS -0.16 ns | make report on the placement | met |
 | slew, capacitance | Liberty | no pin over at any corner; worst slew 0.542 of 0.595 ns (an SRAM data input), worst SRAM output load 57.1 of 64 fF at slow | sign-off | met |
@@ -37,7 +38,7 @@ Figures are from the sign-off of release 1.1 (`make layout` at commit e742ae7 an
 | butterfly loop | <= 8 cycles | 7 edges | scripts/loop_latency.py | met |
 | throughput | <= 3,000 cycles | 2,591 cycles per detection | sign-off (bench, goals) | met |
 | cells | about 31,000 estimated, 31,000 planned, ceiling 62,000 logic cells; at most 93,000 synthesized cells in sign-off | 45,586 logic cells (buffers and ties aside), 47% over the estimate; 91,455 synthesized cells in all | synthesis; sign-off (size) | within the ceiling |
-| power | | 118.0 mW on the sustained window (107.5 mW on the whole run) | sign-off; make power-whole-run | reported |
+| power | | 117.0 mW on the sustained window (107.5 mW on the whole run) | sign-off; make power-whole-run | reported |
 | DRC, LVS, antenna | no marker | 0 markers (main rules), LVS clean, 0 antenna nets | sign-off | met |
 | scan shift, every chain | | 8 of 8 chains, no SRAM enable in shift | scripts/scan_shift.py | met |
 | four-state reset | | 11 of 11 control outputs known | scripts/xprop_reset.py | met |
