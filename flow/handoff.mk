@@ -1,6 +1,6 @@
 # HAND-OFF
 HANDOFF ?= $(BUILD)/../handoff
-HANDOFF_RELEASE ?= 1.0
+HANDOFF_RELEASE ?= 1.1
 HANDOFF_NEW = $(HANDOFF).new
 SIGNOFF_MODES = func shift
 SIGNOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -45,8 +45,9 @@ Views
   loddon_ase_slow.lib                timing model at slow_1p08V_125C, max RC
   loddon_ase_typ.lib                 timing model at typ_1p20V_25C, nominal RC
   loddon_ase_fast.lib                timing model at fast_1p32V_m40C (SRAMs at m55C), min RC
-                                     The three models are nominal, without sign-off's 5% derates: allow
-                                     0.4 ns at slow on the inputs, or time the block flat from netlist and SPEF
+                                     The three models are nominal, without sign-off's 5% derates: allow the
+                                     integration notes' figures for each port group and corner (up to 0.401 ns,
+                                     setup at slow on the clk_core inputs), or time the block flat from netlist and SPEF
   10_final.v                         final netlist without fill cells, for simulation and LVS at the next level
   10_final.spef                      parasitics, nominal RC
   10_final_slow.spef                 parasitics, max RC
