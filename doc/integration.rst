@@ -189,18 +189,18 @@ SDC              function-mode constraints as the flow wrote them               
 
 The constraints of each mode in the package source sign-off's procedure for the mean clock arrival. The package also holds them as the timer held them at every sign-off corner, which any timer can read.
 
-The Liberty views carry no on-chip variation. Their arcs are nominal, while sign-off derates every cell and net by 5%, so a chip-level run with the views sees the block's ports optimistic on setup and on hold. Read back on the views of release 1.0, against the flat sign-off, they were optimistic by up to these figures (ns):
+The Liberty views carry no on-chip variation. Their arcs are nominal, while sign-off derates every cell and net by 5%, so a chip-level run with the views sees the block's ports optimistic on setup and on hold. Read back against the flat sign-off timing at each corner (*Hand-off views read back at the ports*, section "Release 1.1 views"), the views are optimistic by up to these figures (ns):
 
 ================ ============ ============ ============ ============
 ports            setup, slow  setup, fast  hold, slow   hold, fast
 ================ ============ ============ ============ ============
-clk_core inputs  0.40         0.16         0.32         0.13
-clk_core outputs 0.07         0.02         0.12         0.04
-clk_reg inputs   0.35         0.13         0.03         0.02
-clk_reg outputs  none         none         0.16         0.06
+clk_core inputs  0.401        0.160        0.275        0.111
+clk_core outputs 0.058        0.018        0.113        0.042
+clk_reg inputs   0.353        0.130        0.034        0.021
+clk_reg outputs  none         none         0.164        0.056
 ================ ============ ============ ============ ============
 
-A chip-level run with the views must allow these figures on each port group and corner, or time the block flat from its netlist and SPEF. The read-back was not run on the views of release 1.1, which come from a new layout, so these allowances are those of release 1.0 and must be confirmed on release 1.1's views (``make view-readback``). A chip-level run must also propagate the clock and take the budgets from the mean arrival above, not from the insertion delays that the views carry.
+A chip-level run with the views must allow these figures on each port group and corner, or time the block flat from its netlist and SPEF. On the clk_reg outputs the views are pessimistic on setup, by 0.016 to 0.071 ns. A chip-level run must also propagate the clock and take the budgets from the mean arrival above, not from the insertion delays that the views carry (clk_core 1.127 to 2.635 ns at slow, against the mean of 2.159 ns).
 
 What the block expects of its neighbours
 ----------------------------------------

@@ -10,8 +10,9 @@ the database are those of commit aaedc8d, whose final sign-off passed
 the top netlist and its constraints into its output folder and runs
 ``scripts/view_readback.tcl`` once for each corner and way of applying the
 budgets. The aaedc8d figures below came from an earlier session script that
-was not committed, and the committed one repeats the release figures of the
-last section.
+was not committed, and the committed one repeats the release 1.0 figures of
+section "Committed script on the release views". The last section reads back
+the views of release 1.1, a new layout, which the integration notes now give.
 
 The flat figures come from ``scripts/port_slack.tcl``, which ``make
 handoff-collect`` runs on 10_final.odb with the mode's constraints as sign-off
@@ -199,8 +200,8 @@ Not checked
 - test_mode and scan_en, which are held in both analyses.
 - The LEF pin shapes against the DEF, beyond the pin count, supply pins and
   obstruction layers above.
-- No fix was made. A chip-level timing run with these views must allow 0.4 ns
-  at slow on the inputs (the largest gap, setup on clk_core), or time the
+- No fix was made. A chip-level timing run with these views (release 1.0's)
+  must allow 0.4 ns at slow on the inputs (the largest gap, setup on clk_core), or time the
   block flat from its netlist and SPEF.
 
 Collection from the release build
@@ -305,3 +306,157 @@ limits, s_axis_* and m_det_* inputs at 3.6 ns   port s_axis_tvalid has setup sla
 =============================================== ====================================================================
 
 ``make view-readback`` has not yet run on the views of an ECO.
+
+Release 1.1 views
+-----------------
+
+Release 1.1 was laid out anew from the RTL (*Release 1.1 from the RTL*), so
+its views were collected and read back on their own. The database is that of
+commit e742ae7 that ``signoff run --record`` passed (10_final.odb sha256
+62bb791d..., loddon_ase.gds 4cef802d...). Its three Liberty views were written
+by ``make layout`` in that build, one session a corner, from the function-mode
+constraints with the inputs driven ideally and no source latency. Each view
+holds its own corner's delays: m_det_valid's clock-to-output at the smallest
+load is 3.436 ns at slow, 2.113 ns at typical and 1.363 ns at fast. The flow's
+three SPEF files equal sign-off's extraction of that database apart from the
+date line.
+
+Commands, at commit de7e2ad, on the release build, its sign-off run and its
+checks:
+
+.. code-block:: text
+
+   make handoff-collect NUM_CORES=8
+   make view-readback VIEW_PREVIOUS=<first read-back of the same views, at commit d525f8d>
+
+``make handoff-collect`` was run in place of ``make handoff`` so that no flow
+rule could touch the signed-off build. It took 111 s, ended with status 0 and
+found the database, GDS and both constraint files to be those that the sign-off
+run judged. The package holds 126 files (358 MB):
+
+.. code-block:: text
+
+   Loddon-ASE hand-off, release 1.1
+   ...
+   Collected at commit de7e2ad from:
+     build      .../build/flow, 10_final.odb sha256 62bb791de736ea3405cf6cb0e14490b060d52551775181d179a588f9409f6633
+     sign-off   .../build/signoff/loddon_ase, verdict PASS
+
+The six port-slack sessions ended without an error or warning. Worst port
+slacks on the flow's SPEF of each corner:
+
+====== ====== ======================== ==========================
+mode   corner worst setup (ns)         worst hold (ns)
+====== ====== ======================== ==========================
+func   slow   +0.450 s_axis_tvalid     +0.307 s_axis_tuser[6]
+func   typ    +1.903 s_axis_tvalid     +0.191 s_axis_tuser[6]
+func   fast   +2.688 s_axis_tvalid     +0.119 s_axis_tuser[6]
+shift  slow   +2.377 rst_core_n        +0.307 s_axis_tuser[6]
+shift  typ    +4.282 rst_core_n        +0.191 s_axis_tuser[6]
+shift  fast   +5.363 rst_core_n        +0.119 s_axis_tuser[6]
+====== ====== ======================== ==========================
+
+Sign-off's worst setup paths at typical and fast (+1.904 and +2.688 ns) and in
+shift mode at slow (+2.377 ns) end at the same ports with the same slack,
+within rounding.
+
+The read-back's lines:
+
+.. code-block:: text
+
+   view_readback: sign-off run build/signoff/loddon_ase, loddon_ase, verdict PASS
+   view_readback: build/flow/../handoff/loddon_ase.lef sha256 65a75a545ae68b31...
+   view_readback: build/flow/../handoff/loddon_ase_slow.lib sha256 f70687064aa29344...
+   view_readback: build/flow/../handoff/loddon_ase_typ.lib sha256 ad37566d6abab8e3...
+   view_readback: build/flow/../handoff/loddon_ase_fast.lib sha256 d5bfdc60e3ed2e09...
+   view_readback: mean arrival at slow_1p08V_125C: clk_core 2.1594, clk_reg 0.8691 ns
+   view_readback: mean arrival at typ_1p20V_25C: clk_core 1.3595, clk_reg 0.5367 ns
+   view_readback: mean arrival at fast_1p32V_m40C: clk_core 0.9139, clk_reg 0.3498 ns
+   view_readback: loddon_ase_slow.lib: 224 signal pins, 2 supply pins, clocks clk_core clk_reg, 218 budgeted, 2 bounded, 2 held
+   view_readback: loddon_ase_typ.lib: 224 signal pins, 2 supply pins, clocks clk_core clk_reg, 218 budgeted, 2 bounded, 2 held
+   view_readback: loddon_ase_fast.lib: 224 signal pins, 2 supply pins, clocks clk_core clk_reg, 218 budgeted, 2 bounded, 2 held
+   view_readback: against build/checks/view_readback_first: 3960 slacks, 0 changed, largest change 0.000 ns, 0 beyond 0.001 ns, 0 ports in one only
+   PASS view_readback: 3 corners, 222 ports, worst with mean budgets setup +0.851 ns (s_axis_tvalid, slow_1p08V_125C) and hold +0.145 ns (reg_wdata[16], fast_1p32V_m40C)
+
+The three pin queries and nine timing sessions each took under half a second
+and reported no warning. The comparison is with a first read-back of the same
+views from the package that the same target collected at commit d525f8d, with
+release 1.1 given on the command line; commit de7e2ad changed only the index's
+text (release 1.1 by default, and the allowance that the next paragraphs
+give).
+
+With mean budgets, flat / view, worst slack in ns, and the range of the
+per-port gap (view minus flat):
+
+============== ====== ================== ================== ==================
+ports          check  slow               typical            fast
+============== ====== ================== ================== ==================
+clk_core in    setup  0.450 / 0.851      1.903 / 2.150      2.688 / 2.848
+                      (+0.25 to +0.40)   (+0.16 to +0.25)   (+0.11 to +0.16)
+clk_core in    hold   0.307 / 0.529      0.191 / 0.328      0.119 / 0.210
+                      (+0.21 to +0.28)   (+0.13 to +0.17)   (+0.09 to +0.11)
+clk_core out   setup  1.783 / 1.841      2.580 / 2.614      3.050 / 3.068
+                      (-0.00 to +0.06)   (-0.00 to +0.03)   (-0.00 to +0.02)
+clk_core out   hold   0.485 / 0.547      0.287 / 0.327      0.168 / 0.194
+                      (+0.06 to +0.11)   (+0.04 to +0.07)   (+0.03 to +0.04)
+clk_reg in     setup  5.534 / 5.887      7.092 / 7.302      7.962 / 8.092
+                      (+0.23 to +0.35)   (+0.13 to +0.21)   (+0.08 to +0.13)
+clk_reg in     hold   0.425 / 0.422      0.244 / 0.246      0.140 / 0.145
+                      (-0.00 to +0.03)   (+0.00 to +0.03)   (+0.00 to +0.02)
+clk_reg out    setup  8.172 / 8.119      8.670 / 8.641      8.950 / 8.934
+                      (-0.07 to -0.05)   (-0.04 to -0.03)   (-0.02 to -0.02)
+clk_reg out    hold   0.649 / 0.797      0.368 / 0.455      0.217 / 0.269
+                      (+0.15 to +0.16)   (+0.09 to +0.09)   (+0.05 to +0.06)
+rst_core_n,    setup  6.534 / 7.387      6.723 / 7.246      6.819 / 7.159
+rst_reg_n             (+0.84 to +2.12)   (+0.52 to +1.34)   (+0.34 to +0.91)
+============== ====== ================== ================== ==================
+
+The largest gap of each port group at slow and fast, read from the same
+reports at three decimals, is what the integration notes now give. The
+ports that set them:
+
+============== ====== ================================ ================================
+ports          check  slow                             fast
+============== ====== ================================ ================================
+clk_core in    setup  +0.401 s_axis_tvalid             +0.160 s_axis_tvalid
+clk_core in    hold   +0.275 scan_in[5]                +0.111 s_axis_tuser[8]
+clk_core out   setup  +0.058 scan_out[2]               +0.018 scan_out[2]
+clk_core out   hold   +0.113 scan_out[2]               +0.042 scan_out[2]
+clk_reg in     setup  +0.353 reg_req                   +0.130 reg_req
+clk_reg in     hold   +0.034 reg_addr[4]               +0.021 reg_addr[4]
+clk_reg out    setup  -0.053 reg_rdata[9]              -0.016 reg_rdata[9]
+clk_reg out    hold   +0.164 reg_rdata[9]              +0.056 reg_rdata[9]
+============== ====== ================================ ================================
+
+Against release 1.0's views (the figures of the integration notes until
+now: 0.40, 0.16, 0.32 and 0.13 ns on the clk_core inputs), setup on the
+clk_core inputs is the same to 0.01 ns, and hold there is 0.045 ns smaller at
+slow and 0.019 ns smaller at fast. Every other group lies within 0.02 ns of
+release 1.0's figure. The causes in section "Causes" were not traced again on
+these views. The largest setup gap, 0.401 ns, is 0.001 ns above the 0.4 ns
+that release 1.0's index asked for, so the package index now points to the
+integration notes' figures.
+
+The other two ways of applying the budgets, at slow:
+
+============== ====== ======= ======= ======= =======
+ports          check  flat    mean    edge    ideal
+============== ====== ======= ======= ======= =======
+clk_core in    setup  0.450   0.851   3.010   1.848
+clk_core in    hold   0.307   0.529   -1.631  1.040
+clk_core out   setup  1.783   1.841   -0.318  2.352
+clk_core out   hold   0.485   0.547   2.707   1.544
+clk_reg in     setup  5.534   5.887   6.756   5.789
+clk_reg in     hold   0.425   0.422   -0.447  0.606
+============== ====== ======= ======= ======= =======
+
+Counted from the clock edge at the pin, the clk_core outputs fail setup and
+the inputs of both clocks fail hold, as on release 1.0's views. The views'
+clock tree paths are 1.127 to 2.635 ns on clk_core and 0.839 to 0.925 ns on
+clk_reg at slow, 0.475 to 1.102 and 0.334 to 0.378 ns at fast, while the
+budgets count from the mean arrivals above.
+
+Not run on release 1.1's views: shift mode (the views are written in function
+mode only), a comparison of the LEF pin shapes with the DEF beyond the pin
+count, and the bad-input runs of the read-back script, which section
+"Committed script on the release views" records on release 1.0's views.

@@ -182,12 +182,21 @@ clock trunks                    41.1%            41.1%
 The clock-trunk check counts each trunk at C V f, so it has no window. No rail or strap went over
 its target, so the grid was not changed.
 
+Hand-off views
+--------------
+
+``make handoff-collect`` collected the package of this database, and ``make
+view-readback`` read its LEF and three Liberty views back under a one-instance
+top at the three corners, at commit de7e2ad (*Hand-off views read back at the
+ports*, section "Release 1.1 views"). The read-back passed. Against the flat
+sign-off timing the views are optimistic by up to 0.401 ns on setup and 0.275
+ns on hold at slow, both on the clk_core inputs, and the integration notes give
+the figure of each port group and corner.
+
 Not run
 -------
 
 - ``make drc-extra`` and the stricter antenna reading, on release 1.1's GDS.
-- The read-back of release 1.1's hand-off views (``make handoff``, ``make
-  view-readback``), so the integration notes give release 1.0's allowances.
 - ``make signoff`` from an empty checkout in one command. The stages up to
   round 6 ran at d9faeb2, whose stage sources equal the current ones, and
   round 7 at e742ae7.

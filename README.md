@@ -18,7 +18,7 @@ The build ran `make layout` from an empty build folder at commit d9faeb2 through
 Targets
 -------
 
-Figures are from the sign-off of release 1.1 (`make layout` at commit e742ae7 and `signoff run --record` with the own checks at commit 76f1560, *Release 1.1 from the RTL*): `make layout` from synthesis through floorplan, scan, power grid, placement, clock tree, routing, seven ECO rounds, finish and GDS, then `signoff run --record` in both modes at the default corners with DRC and LVS, and the own checks on the same database.
+Figures are from the sign-off of release 1.1 (`make layout` at commit e742ae7 and `signoff run --record` with the own checks at commit 76f1560, *Release 1.1 from the RTL*): `make layout` from synthesis through floorplan, scan, power grid, placement, clock tree, routing, seven ECO rounds, finish and GDS, then `signoff run --record` in both modes at the default corners with DRC and LVS, and the own checks on the same database. The hand-off package of the same database was collected, and its views read back under a one-instance top at the three corners, at commit de7e2ad (`make handoff-collect`, `make view-readback`: pass, *Hand-off views read back at the ports*).
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
@@ -51,7 +51,7 @@ What is open, or weak:
 
 - The Metal1 supply rails reach 94.2% of the supply current-density limit at 1.25 times peak on the sustained window, the thinnest margin of any target. Their densest segment lies 76 um west of the east tap, where the rails carry part of the tap's east-west current beside the Metal5 straps. A grid with Metal4 stubs at twice the density made it worse (97.2% on the whole run against 88.0%), so a stronger grid must add east-west metal near the taps, not stubs (*Release 1.1 from the RTL*).
 - Hold at the fast corner is +0.093 ns, on scan links into the peak unit's held registers, after round 7 repaired it ahead of its full reroute at a margin of 0.1 ns.
-- The Liberty views carry the block's timing without the 5% OCV derates that sign-off applies. Read back on release 1.0's views, they were optimistic at the ports on setup and on hold (*Hand-off views read back at the ports*). The read-back was not run on release 1.1's views, and *Loddon-ASE integration notes* gives the allowances of release 1.0's views.
+- The Liberty views carry the block's timing without the 5% OCV derates that sign-off applies. Read back against the flat sign-off timing, release 1.1's views are optimistic at the ports by up to 0.401 ns on setup and 0.275 ns on hold at slow, both on the clk_core inputs (*Hand-off views read back at the ports*). *Loddon-ASE integration notes* gives the allowance of each port group and corner, which a chip-level run with the views must take.
 - Antennas are judged only by the kit's deck, through sign-off. The deck counts a gate as protected by a driver that only a higher metal joins, so long SRAM input nets on Metal3 and Metal4 pass it with more charge than the rule intends. The sixth ECO round places a diode at every SRAM input whose net spans 150 um or more, and no other net has a margin beyond the deck's. The stricter reading (*Antenna probe with a stricter deck*) was not run on release 1.1.
 - DRC in the sign-off run covers the kit's main rules. Sign-off leaves the extra rules out above 10,000 cells. `make drc-extra` passed on release 1.0's GDS with no marker (*DRC with the kit's extra rules*) and was not run on release 1.1's. Density was not run, and the block has no fill.
 - Three mutants survive sign-off's mutant run, because its benches run the kit's fault-free SRAM models and may not reach inside the design: 3 (full_first without reset; it is always written before it is read), 22 (STATUS.BIST_FAIL leaves out grid 0 bank 1) and 102 (fill_count cleared on bist_finished outside BIST_RUN; the pulse comes only in BIST_RUN). Mutant 22 has a test of its own outside sign-off: scripts/bist_fault.py holds one read-data bit of a macro at 1 and checks that STATUS names that macro alone, and it fails on a patch that reproduces the mutant (`make check-faults`). No test catches mutants 3 and 102 at the ports.
