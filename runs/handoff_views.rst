@@ -330,7 +330,7 @@ checks:
    make view-readback VIEW_PREVIOUS=<first read-back of the same views, at commit d525f8d>
 
 ``make handoff-collect`` was run in place of ``make handoff`` so that no flow
-rule could touch the signed-off build. It took 111 s, ended with status 0 and
+rule could touch the signed-off build. It took 104 s, ended with status 0 and
 found the database, GDS and both constraint files to be those that the sign-off
 run judged. The package holds 126 files (358 MB):
 
@@ -357,7 +357,7 @@ shift  fast   +5.363 rst_core_n        +0.119 s_axis_tuser[6]
 ====== ====== ======================== ==========================
 
 Sign-off's worst setup paths at typical and fast (+1.904 and +2.688 ns) and in
-shift mode at slow (+2.377 ns) end at the same ports with the same slack,
+shift mode at slow (+2.377 ns) start at the same ports with the same slack,
 within rounding.
 
 The read-back's lines:
